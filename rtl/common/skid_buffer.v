@@ -4,6 +4,7 @@ module skid_buffer #(
 ) (
     input  wire             clk,
     input  wire             reset,
+    input  wire             test_enable,
     input  wire             in_valid,
     output wire             in_ready,
     input  wire [WIDTH-1:0] in_data,
@@ -19,6 +20,8 @@ module skid_buffer #(
 
     wire main_load;
     wire spare_load;
+    wire main_clk;
+    wire spare_clk;
 
     assign in_ready = ~spare_valid;
     assign out_valid = main_valid;
@@ -45,14 +48,29 @@ module skid_buffer #(
         end
     end
 
+    // Gate the data registers
+    // The output ready reaches only the gate enables, never the wide data registers.
+    clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (main_load),
+        .test_enable (test_enable),
+        .gated_clk   (main_clk)
+    );
+
+    clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (spare_load),
+        .test_enable (test_enable),
+        .gated_clk   (spare_clk)
+    );
+
     // Data words
-    always @(posedge clk) begin
-        if (main_load) begin
-            main_data <= spare_valid ? spare_data : in_data;
-        end
-        if (spare_load) begin
-            spare_data <= in_data;
-        end
+    always @(posedge main_clk) begin
+        main_data <= spare_valid ? spare_data : in_data;
+    end
+
+    always @(posedge spare_clk) begin
+        spare_data <= in_data;
     end
 
 endmodule

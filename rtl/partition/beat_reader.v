@@ -4,17 +4,16 @@ module beat_reader #(
 ) (
     input  wire                 clk,
     input  wire                 reset,
+    input  wire                 test_enable,
     input  wire [CLIENTS-1:0]   ready,
     input  wire [CLIENTS-1:0]   region_flush,
     input  wire [7*CLIENTS-1:0] read_rows,
     output wire [CLIENTS-1:0]   pick,
     output wire [7:0]           lookup_high,
     output wire [15:0]          lookup_low,
-    input  wire                 lookup_start,
     input  wire                 lookup_end,
     input  wire                 lookup_error,
     input  wire [5:0]           lookup_bytes,
-    input  wire [2:0]           lookup_bank,
     output wire                 read_enable,
     output wire [6:0]           read_row,
     input  wire [511:0]         read_data,
@@ -44,8 +43,12 @@ module beat_reader #(
     reg                address_valid;
     reg  [CLIENTS-1:0] address_client;
     reg  [6:0]         address_row;
-    reg  [7:0]         address_high;
-    reg  [15:0]        address_low;
+
+    reg  [CLIENTS-1:0] after_end;
+    reg  [3*CLIENTS-1:0] read_bank;
+    reg                address_first;
+    reg  [2:0]         address_bank;
+    wire [2:0]         next_bank;
 
     reg                data_valid;
     reg  [4:0]         data_client;
@@ -53,6 +56,7 @@ module beat_reader #(
     reg                data_end;
     reg                data_error;
     reg  [5:0]         data_bytes;
+    reg  [2:0]         data_bank;
     reg  [7:0]         data_select;
     reg  [7:0]         data_whole;
     reg  [7:0]         data_partial;
@@ -148,18 +152,16 @@ module beat_reader #(
         if (pick_free) begin
             address_client <= grant;
             address_row <= picked_row;
-            address_high <= 8'd1 << picked_row[6:4];
-            address_low <= 16'd1 << picked_row[3:0];
         end
     end
 
-    // Read all eight banks at the row.
-    // The descriptor table is read through one-hot halves of the row, decoded in the pick cycle,
-    // because a binary lookup of 128 rows and the byte count decode do not fit in one cycle.
+    // Read all eight banks at the row
+    // The descriptor table is read through one-hot halves of the row, decoded after the address
+    // register to keep the decode off the pick path.
     assign read_enable = read_fire;
     assign read_row = address_row;
-    assign lookup_high = address_high;
-    assign lookup_low = address_low;
+    assign lookup_high = 8'd1 << address_row[6:4];
+    assign lookup_low = 16'd1 << address_row[3:0];
 
     // Free the row once the banks are read, which is when the front may reuse it
     always @(posedge clk) begin
@@ -177,6 +179,42 @@ module beat_reader #(
         for (number_client = 0; number_client < CLIENTS; number_client = number_client + 1) begin
             if (address_client[number_client]) begin
                 address_number = address_number | number_client[4:0];
+            end
+        end
+    end
+
+    // Select the read state of the addressed client
+    integer state_client;
+    always @(*) begin
+        address_first = 1'b0;
+        address_bank = 3'd0;
+        for (state_client = 0; state_client < CLIENTS; state_client = state_client + 1) begin
+            address_first = address_first | (address_client[state_client] & after_end[state_client]);
+            address_bank = address_bank | ({3{address_client[state_client]}} & read_bank[3*state_client +: 3]);
+        end
+        if (|(address_client & row_freed)) begin
+            address_first = data_end;
+            address_bank = next_bank;
+        end
+    end
+
+    // Advance the bank by the words of the row
+    // Rows without end hold eight words, which leaves the bank unchanged.
+    assign next_bank = data_bank + data_bytes[5:3] + {2'd0, |data_bytes[2:0]};
+
+    // Track packet boundaries and banks per client
+    // A client's rows are read in order, so a row opens a packet exactly when the row before it
+    // had end, and it starts at the bank after the last word of that row. The state is updated
+    // from the data stage one cycle after the read and bypassed for a read of the same client.
+    integer track_client;
+    always @(posedge clk) begin
+        for (track_client = 0; track_client < CLIENTS; track_client = track_client + 1) begin
+            if (reset | region_flush[track_client]) begin
+                after_end[track_client] <= 1'b1;
+                read_bank[3*track_client +: 3] <= 3'd0;
+            end else if (row_freed[track_client]) begin
+                after_end[track_client] <= data_end;
+                read_bank[3*track_client +: 3] <= next_bank;
             end
         end
     end
@@ -202,14 +240,15 @@ module beat_reader #(
     always @(posedge clk) begin
         if (read_fire) begin
             data_client <= address_number;
-            data_start <= lookup_start;
+            data_start <= address_first;
             data_end <= lookup_end;
             data_error <= lookup_error;
             data_bytes <= lookup_bytes;
             data_whole <= whole_words;
             data_partial <= 8'd1 << lookup_bytes[5:3];
             data_leading <= leading_bytes;
-            data_select <= 8'd1 << lookup_bank;
+            data_bank <= address_bank;
+            data_select <= 8'd1 << address_bank;
         end
     end
 
@@ -241,14 +280,15 @@ module beat_reader #(
     skid_buffer #(
         .WIDTH (BEAT_WIDTH)
     ) u_skid_buffer (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (data_valid),
-        .in_ready  (skid_ready),
-        .in_data   (beat_word),
-        .out_valid (beat_valid),
-        .out_ready (beat_ready),
-        .out_data  (skid_word)
+        .clk         (clk),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .in_valid    (data_valid),
+        .in_ready    (skid_ready),
+        .in_data     (beat_word),
+        .out_valid   (beat_valid),
+        .out_ready   (beat_ready),
+        .out_data    (skid_word)
     );
 
     assign beat_data = skid_word[511:0];

@@ -42,11 +42,9 @@ module client_pointers #(
     output wire [255:0]         word_data,
     output wire [4:0]           desc_valid,
     output wire [34:0]          desc_row,
-    output wire [4:0]           desc_start,
     output wire [4:0]           desc_end,
     output wire [4:0]           desc_error,
     output wire [29:0]          desc_bytes,
-    output wire [14:0]          desc_bank,
     output reg  [CLIENTS*2-1:0] rows_done,
     output reg  [2:0]           drop_event,
     output reg  [2:0]           error_event
@@ -55,7 +53,6 @@ module client_pointers #(
     wire [CLIENTS-1:0]   state_in_packet;
     wire [CLIENTS-1:0]   state_dropping;
     wire [CLIENTS*9-1:0] state_words;
-    wire [CLIENTS-1:0]   state_first_row;
     wire [CLIENTS*7-1:0] state_row;
     wire [CLIENTS*3-1:0] state_near_end;
     wire [CLIENTS*3-1:0] state_bank;
@@ -79,7 +76,6 @@ module client_pointers #(
             reg        in_packet;
             reg        dropping;
             reg  [8:0] words;
-            reg        first_row;
             reg  [7:0] free;
             reg  [1:0] opening;
             reg  [1:0] done;
@@ -90,7 +86,6 @@ module client_pointers #(
 
             wire       head_dropping;
             wire [8:0] head_words;
-            wire       head_first_row;
             wire [1:0] head_completed;
             wire [2:0] head_written;
             wire [1:0] head_opened;
@@ -110,14 +105,12 @@ module client_pointers #(
                 .in_packet      (in_packet),
                 .dropping       (dropping),
                 .words          (words),
-                .first_row      (first_row),
                 .full           (summary_full[client]),
                 .leading        (summary_leading[3*client +: 3]),
                 .boundary       (boundary),
                 .opening        (summary_opening[client]),
                 .head_dropping  (head_dropping),
                 .head_words     (head_words),
-                .head_first_row (head_first_row),
                 .completed      (head_completed),
                 .written        (head_written),
                 .opened         (head_opened)
@@ -147,7 +140,6 @@ module client_pointers #(
             always @(posedge clk) begin
                 dropping <= boundary ? summary_dropping[client] : head_dropping;
                 words <= boundary ? tail_words : head_words;
-                first_row <= boundary | head_first_row;
                 done <= flush ? 2'd0 : head_completed + summary_completed[2*client +: 2];
                 written <= flush ? 3'd0 : head_written + {1'b0, summary_written[2*client +: 2]};
             end
@@ -173,7 +165,6 @@ module client_pointers #(
             assign state_in_packet[client] = in_packet;
             assign state_dropping[client] = dropping;
             assign state_words[9*client +: 9] = words;
-            assign state_first_row[client] = first_row;
             assign state_row[7*client +: 7] = row;
             assign state_near_end[3*client +: 3] = (rows_to_end > 8'd3) ? 3'd4 : rows_to_end[2:0];
             assign state_bank[3*client +: 3] = bank;
@@ -195,14 +186,12 @@ module client_pointers #(
             wire [CLIENTS-1:0] select;
             wire               head_dropping;
             wire [8:0]         head_words;
-            wire               head_first_row;
             wire [1:0]         head_completed;
             wire [2:0]         head_written;
 
             reg                snap_in_packet;
             reg                snap_dropping;
             reg  [8:0]         snap_words;
-            reg                snap_first_row;
             reg  [6:0]         pick_row;
             reg  [6:0]         pick_base;
             reg  [2:0]         pick_near_end;
@@ -225,7 +214,6 @@ module client_pointers #(
             reg                in_packet;
             reg                dropping;
             reg  [8:0]         words;
-            reg                first_row;
 
             reg                write_valid;
             reg                write_live;
@@ -234,7 +222,6 @@ module client_pointers #(
             reg  [63:0]        write_word;
             reg                write_full;
             reg  [8:0]         write_words;
-            reg                write_first_row;
             reg  [1:0]         write_completed;
             reg  [2:0]         write_written;
             reg  [6:0]         write_row;
@@ -251,12 +238,10 @@ module client_pointers #(
                 snap_in_packet = 1'b0;
                 snap_dropping = 1'b0;
                 snap_words = 9'd0;
-                snap_first_row = 1'b0;
                 for (index = 0; index < CLIENTS; index = index + 1) begin
                     snap_in_packet = snap_in_packet | (select[index] & state_in_packet[index]);
                     snap_dropping = snap_dropping | (select[index] & state_dropping[index]);
                     snap_words = snap_words | ({9{select[index]}} & state_words[9*index +: 9]);
-                    snap_first_row = snap_first_row | (select[index] & state_first_row[index]);
                 end
             end
 
@@ -278,21 +263,18 @@ module client_pointers #(
                 in_packet <= snap_in_packet;
                 dropping <= snap_dropping;
                 words <= snap_words;
-                first_row <= snap_first_row;
             end
 
             head_step head (
                 .in_packet      (in_packet),
                 .dropping       (dropping),
                 .words          (words),
-                .first_row      (first_row),
                 .full           (full),
                 .leading        ({1'b0, leading}),
                 .boundary       (boundary),
                 .opening        (opening),
                 .head_dropping  (head_dropping),
                 .head_words     (head_words),
-                .head_first_row (head_first_row),
                 .completed      (head_completed),
                 .written        (head_written),
                 .opened         ()
@@ -321,7 +303,6 @@ module client_pointers #(
                     write_live <= in_packet & ~head_dropping;
                     write_words <= head_words;
                 end
-                write_first_row <= boundary | head_first_row;
                 write_completed <= head_completed + {1'b0, tail_completed};
                 write_written <= head_written + {1'b0, tail_written};
                 write_class <= block_class;
@@ -343,7 +324,6 @@ module client_pointers #(
                 .word        (write_word),
                 .full        (write_full),
                 .words       (write_words),
-                .first_row   (write_first_row),
                 .completed   (write_completed),
                 .written     (write_written),
                 .row         (write_row),
@@ -358,11 +338,9 @@ module client_pointers #(
                 .word_data   (word_data[64*lane +: 64]),
                 .desc_valid  (desc_valid[lane]),
                 .desc_row    (desc_row[7*lane +: 7]),
-                .desc_start  (desc_start[lane]),
                 .desc_end    (desc_end[lane]),
                 .desc_error  (desc_error[lane]),
-                .desc_bytes  (desc_bytes[6*lane +: 6]),
-                .desc_bank   (desc_bank[3*lane +: 3])
+                .desc_bytes  (desc_bytes[6*lane +: 6])
             );
         end
     endgenerate
@@ -370,21 +348,16 @@ module client_pointers #(
     // Close port
     reg               close_snap_live;
     reg  [8:0]        close_snap_words;
-    reg               close_snap_first_row;
     reg  [6:0]        close_pick_row;
-    reg  [2:0]        close_pick_bank;
 
     reg               close_held;
     reg [CLIENTS-1:0] close_owner;
     reg               close_live;
     reg  [8:0]        close_words;
-    reg               close_first_row;
     reg               close_write;
     reg               close_write_live;
     reg  [8:0]        close_write_words;
-    reg               close_write_first_row;
     reg  [6:0]        close_write_row;
-    reg  [2:0]        close_write_bank;
 
     integer position;
 
@@ -392,15 +365,11 @@ module client_pointers #(
     always @(*) begin
         close_snap_live = 1'b0;
         close_snap_words = 9'd0;
-        close_snap_first_row = 1'b0;
         close_pick_row = 7'd0;
-        close_pick_bank = 3'd0;
         for (position = 0; position < CLIENTS; position = position + 1) begin
             close_snap_live = close_snap_live | (close_select[position] & state_in_packet[position] & ~state_dropping[position]);
             close_snap_words = close_snap_words | ({9{close_select[position]}} & state_words[9*position +: 9]);
-            close_snap_first_row = close_snap_first_row | (close_select[position] & state_first_row[position]);
             close_pick_row = close_pick_row | ({7{close_owner[position]}} & state_row[7*position +: 7]);
-            close_pick_bank = close_pick_bank | ({3{close_owner[position]}} & state_bank[3*position +: 3]);
         end
     end
 
@@ -409,13 +378,10 @@ module client_pointers #(
         close_owner <= close_select;
         close_live <= close_snap_live;
         close_words <= close_snap_words;
-        close_first_row <= close_snap_first_row;
         close_write <= close_held;
         close_write_live <= close_live;
         close_write_words <= close_words;
-        close_write_first_row <= close_first_row;
         close_write_row <= close_pick_row;
-        close_write_bank <= close_pick_bank;
     end
 
     lane_writer close_writer (
@@ -427,13 +393,12 @@ module client_pointers #(
         .word        (64'd0),
         .full        (1'b0),
         .words       (close_write_words),
-        .first_row   (close_write_first_row),
         .completed   (2'd0),
         .written     (3'd0),
         .row         (close_write_row),
         .base        (close_write_row),
         .rows_to_end (3'd4),
-        .bank        (close_write_bank),
+        .bank        (3'd0),
         .drop        (),
         .error       (errors[4]),
         .word_valid  (),
@@ -442,11 +407,9 @@ module client_pointers #(
         .word_data   (),
         .desc_valid  (desc_valid[4]),
         .desc_row    (desc_row[34:28]),
-        .desc_start  (desc_start[4]),
         .desc_end    (desc_end[4]),
         .desc_error  (desc_error[4]),
-        .desc_bytes  (desc_bytes[29:24]),
-        .desc_bank   (desc_bank[14:12])
+        .desc_bytes  (desc_bytes[29:24])
     );
 
     // Count events and pass completed rows

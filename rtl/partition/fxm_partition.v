@@ -40,11 +40,9 @@ module fxm_partition #(
     wire [255:0]         word_data;
     wire [4:0]           desc_valid;
     wire [34:0]          desc_row;
-    wire [4:0]           desc_start;
     wire [4:0]           desc_end;
     wire [4:0]           desc_error;
     wire [29:0]          desc_bytes;
-    wire [14:0]          desc_bank;
     wire [2*CLIENTS-1:0] rows_done;
     wire [2:0]           drop_event;
     wire [2:0]           error_event;
@@ -69,11 +67,9 @@ module fxm_partition #(
     wire [CLIENTS-1:0]   pick;
     wire [7:0]           lookup_high;
     wire [15:0]          lookup_low;
-    wire                 lookup_start;
     wire                 lookup_end;
     wire                 lookup_error;
     wire [5:0]           lookup_bytes;
-    wire [2:0]           lookup_bank;
     wire                 read_enable;
     wire [6:0]           read_row;
     wire [511:0]         read_data;
@@ -119,11 +115,9 @@ module fxm_partition #(
         .word_data      (word_data),
         .desc_valid     (desc_valid),
         .desc_row       (desc_row),
-        .desc_start     (desc_start),
         .desc_end       (desc_end),
         .desc_error     (desc_error),
         .desc_bytes     (desc_bytes),
-        .desc_bank      (desc_bank),
         .rows_done      (rows_done),
         .drop_event     (drop_event),
         .error_event    (error_event)
@@ -169,11 +163,9 @@ module fxm_partition #(
         .scan_en       (scan_en),
         .desc_valid    (desc_valid),
         .desc_row      (desc_row),
-        .desc_start    (desc_start),
         .desc_end      (desc_end),
         .desc_error    (desc_error),
         .desc_bytes    (desc_bytes),
-        .desc_bank     (desc_bank),
         .rows_done     (rows_done),
         .region_base   (region_base),
         .region_count  (region_count),
@@ -183,11 +175,9 @@ module fxm_partition #(
         .read_rows     (read_rows),
         .lookup_high   (lookup_high),
         .lookup_low    (lookup_low),
-        .lookup_start  (lookup_start),
         .lookup_end    (lookup_end),
         .lookup_error  (lookup_error),
-        .lookup_bytes  (lookup_bytes),
-        .lookup_bank   (lookup_bank)
+        .lookup_bytes  (lookup_bytes)
     );
 
     // Reader
@@ -196,17 +186,16 @@ module fxm_partition #(
     ) u_beat_reader (
         .clk            (clk),
         .reset          (reset),
+        .test_enable    (scan_en),
         .ready          (ready),
         .region_flush   (region_flush),
         .read_rows      (read_rows),
         .pick           (pick),
         .lookup_high    (lookup_high),
         .lookup_low     (lookup_low),
-        .lookup_start   (lookup_start),
         .lookup_end     (lookup_end),
         .lookup_error   (lookup_error),
         .lookup_bytes   (lookup_bytes),
-        .lookup_bank    (lookup_bank),
         .read_enable    (read_enable),
         .read_row       (read_row),
         .read_data      (read_data),

@@ -3,14 +3,12 @@ module head_step (
     input  wire       in_packet,
     input  wire       dropping,
     input  wire [8:0] words,
-    input  wire       first_row,
     input  wire       full,
     input  wire [2:0] leading,
     input  wire       boundary,
     input  wire       opening,
     output wire       head_dropping,
     output reg  [8:0] head_words,
-    output wire       head_first_row,
     output wire [1:0] completed,
     output wire [2:0] written,
     output wire [1:0] opened
@@ -72,9 +70,8 @@ module head_step (
     // A refused word fills the row first, so it writes the room that was left
     assign lead_written = ~lead_active ? 3'd0 : lead_drop ? room : leading;
 
-    // Words and the first-row flag only matter while the packet is live
+    // Words only matter while the packet is live
     assign head_dropping = dropping | lead_drop;
-    assign head_first_row = empty | (first_row & ~overflow);
 
     // Apply the first non-data block
     assign bound_active = boundary & in_packet & ~head_dropping;

@@ -8,7 +8,6 @@ module lane_writer (
     input  wire [63:0] word,
     input  wire        full,
     input  wire [8:0]  words,
-    input  wire        first_row,
     input  wire [1:0]  completed,
     input  wire [2:0]  written,
     input  wire [6:0]  row,
@@ -23,11 +22,9 @@ module lane_writer (
     output reg  [63:0] word_data,
     output reg         desc_valid,
     output reg  [6:0]  desc_row,
-    output reg         desc_start,
     output reg         desc_end,
     output reg         desc_error,
-    output reg  [5:0]  desc_bytes,
-    output reg  [2:0]  desc_bank
+    output reg  [5:0]  desc_bytes
 );
 
     localparam CLASS_DATA = 2'd0;
@@ -91,11 +88,9 @@ module lane_writer (
         word_data <= word;
         desc_valid <= accept & describe;
         desc_row <= target_row;
-        desc_start <= empty | (first_row & ~next_row);
         desc_end <= ~data | pending;
         desc_error <= abnormal | refused;
         desc_bytes <= {held & {3{~data}}, count & {3{terminate & ~refused}}};
-        desc_bank <= bank + written - held;
     end
 
 endmodule

@@ -26,11 +26,9 @@ module partition_front #(
     output wire [255:0]         word_data,
     output wire [4:0]           desc_valid,
     output wire [34:0]          desc_row,
-    output wire [4:0]           desc_start,
     output wire [4:0]           desc_end,
     output wire [4:0]           desc_error,
     output wire [29:0]          desc_bytes,
-    output wire [14:0]          desc_bank,
     output wire [CLIENTS*2-1:0] rows_done,
     output wire [2:0]           drop_event,
     output wire [2:0]           error_event
@@ -291,11 +289,9 @@ module partition_front #(
         .word_data         (word_data),
         .desc_valid        (desc_valid),
         .desc_row          (desc_row),
-        .desc_start        (desc_start),
         .desc_end          (desc_end),
         .desc_error        (desc_error),
         .desc_bytes        (desc_bytes),
-        .desc_bank         (desc_bank),
         .rows_done         (rows_done),
         .drop_event        (drop_event),
         .error_event       (error_event)

@@ -7,11 +7,9 @@ module row_tracker #(
     input  wire                 scan_en,
     input  wire [4:0]           desc_valid,
     input  wire [34:0]          desc_row,
-    input  wire [4:0]           desc_start,
     input  wire [4:0]           desc_end,
     input  wire [4:0]           desc_error,
     input  wire [29:0]          desc_bytes,
-    input  wire [14:0]          desc_bank,
     input  wire [2*CLIENTS-1:0] rows_done,
     input  wire [7*CLIENTS-1:0] region_base,
     input  wire [8*CLIENTS-1:0] region_count,
@@ -21,11 +19,9 @@ module row_tracker #(
     output wire [7*CLIENTS-1:0] read_rows,
     input  wire [7:0]           lookup_high,
     input  wire [15:0]          lookup_low,
-    output wire                 lookup_start,
     output wire                 lookup_end,
     output wire                 lookup_error,
-    output wire [5:0]           lookup_bytes,
-    output wire [2:0]           lookup_bank
+    output wire [5:0]           lookup_bytes
 );
 
     // A word that leaves the front in cycle t enters its bank queue at edge t+1 and, with at
@@ -42,13 +38,13 @@ module row_tracker #(
     reg  [4:0]                   port_enable;
     reg  [39:0]                  port_high;
     reg  [79:0]                  port_low;
-    reg  [11:0]                  lookup_word;
+    reg  [7:0]                   lookup_word;
     reg  [LINE_WIDTH-1:0]        keep;
     reg  [LINE_WIDTH*STAGES-1:0] delay_line;
     wire [7*CLIENTS-1:0]         read_row;
 
-    wire [59:0]                  port_descriptor;
-    wire [12*128-1:0]            table_word;
+    wire [39:0]                  port_descriptor;
+    wire [8*128-1:0]             table_word;
     wire [LINE_WIDTH-1:0]        completed;
 
     genvar port_index;
@@ -58,7 +54,7 @@ module row_tracker #(
     // Pack the descriptor ports
     generate
         for (port_index = 0; port_index < 5; port_index = port_index + 1) begin : port
-            assign port_descriptor[12*port_index +: 12] = {desc_bank[3*port_index +: 3], desc_bytes[6*port_index +: 6], desc_error[port_index], desc_end[port_index], desc_start[port_index]};
+            assign port_descriptor[8*port_index +: 8] = {desc_bytes[6*port_index +: 6], desc_error[port_index], desc_end[port_index]};
         end
     endgenerate
 
@@ -94,17 +90,17 @@ module row_tracker #(
     generate
         for (row_index = 0; row_index < 128; row_index = row_index + 1) begin : row
             reg  [4:0]  hit;
-            reg  [11:0] next_word;
-            reg  [11:0] word;
+            reg  [7:0]  next_word;
+            reg  [7:0]  word;
             wire        gated_clock;
 
             integer write_port;
             always @(*) begin
-                next_word = 12'd0;
+                next_word = 8'd0;
                 for (write_port = 0; write_port < 5; write_port = write_port + 1) begin
                     hit[write_port] = port_high[8*write_port + row_index / 16] & port_low[16*write_port + row_index % 16];
                     if (hit[write_port]) begin
-                        next_word = next_word | port_descriptor[12*write_port +: 12];
+                        next_word = next_word | port_descriptor[8*write_port +: 8];
                     end
                 end
             end
@@ -120,26 +116,24 @@ module row_tracker #(
                 word <= next_word;
             end
 
-            assign table_word[12*row_index +: 12] = word;
+            assign table_word[8*row_index +: 8] = word;
         end
     endgenerate
 
     // Read the descriptor of the picked row
     integer lookup_index;
     always @(*) begin
-        lookup_word = 12'd0;
+        lookup_word = 8'd0;
         for (lookup_index = 0; lookup_index < 128; lookup_index = lookup_index + 1) begin
             if (lookup_high[lookup_index / 16] & lookup_low[lookup_index % 16]) begin
-                lookup_word = lookup_word | table_word[12*lookup_index +: 12];
+                lookup_word = lookup_word | table_word[8*lookup_index +: 8];
             end
         end
     end
 
-    assign lookup_start = lookup_word[0];
-    assign lookup_end = lookup_word[1];
-    assign lookup_error = lookup_word[2];
-    assign lookup_bytes = lookup_word[8:3];
-    assign lookup_bank = lookup_word[11:9];
+    assign lookup_end = lookup_word[0];
+    assign lookup_error = lookup_word[1];
+    assign lookup_bytes = lookup_word[7:2];
 
     // Clear a flushed client in every stage
     integer keep_client;
@@ -165,44 +159,55 @@ module row_tracker #(
     assign completed = delay_line[LINE_WIDTH*(STAGES-1) +: LINE_WIDTH];
 
     // Ready count and read row of each client
+    // A pick is taken from the count one cycle late, so the pick only loads the taken flags.
+    // Until then the ready flag and read row are those left after the pick.
     generate
         for (client_index = 0; client_index < CLIENTS; client_index = client_index + 1) begin : client
             wire [6:0] base;
             wire [6:0] last_row;
+            wire [6:0] next_row;
             wire [7:0] count_kept;
-            wire [7:0] count_taken;
+            wire [7:0] count_left;
             reg  [6:0] current_row;
             reg  [7:0] current_count;
-            reg        row_ready;
+            reg        any_row;
+            reg        two_rows;
+            reg        taken;
 
             assign base = region_base[7*client_index +: 7];
             assign last_row = base + region_count[8*client_index +: 7] - 7'd1;
+            assign next_row = (current_row == last_row) ? base : current_row + 7'd1;
 
-            // Add the completions and test for a ready row before the pick is known, because the
-            // pick arrives late in the cycle. The ready flag is a register for the same reason.
+            // Add the completions and take the last pick
             assign count_kept = current_count + {6'd0, completed[2*client_index +: 2]};
-            assign count_taken = count_kept - 8'd1;
+            assign count_left = count_kept - {7'd0, taken};
 
             always @(posedge clk) begin
                 if (reset) begin
                     current_count <= 8'd0;
                     current_row <= 7'd0;
-                    row_ready <= 1'b0;
+                    any_row <= 1'b0;
+                    two_rows <= 1'b0;
+                    taken <= 1'b0;
                 end else if (region_flush[client_index]) begin
                     current_count <= 8'd0;
                     current_row <= base;
-                    row_ready <= 1'b0;
+                    any_row <= 1'b0;
+                    two_rows <= 1'b0;
+                    taken <= 1'b0;
                 end else begin
-                    current_count <= pick[client_index] ? count_taken : count_kept;
-                    row_ready <= pick[client_index] ? (count_taken != 8'd0) : (count_kept != 8'd0);
-                    if (pick[client_index]) begin
-                        current_row <= (current_row == last_row) ? base : current_row + 7'd1;
+                    current_count <= count_left;
+                    any_row <= count_left != 8'd0;
+                    two_rows <= count_left > 8'd1;
+                    taken <= pick[client_index];
+                    if (taken) begin
+                        current_row <= next_row;
                     end
                 end
             end
 
-            assign read_row[7*client_index +: 7] = current_row;
-            assign ready[client_index] = row_ready;
+            assign read_row[7*client_index +: 7] = taken ? next_row : current_row;
+            assign ready[client_index] = taken ? two_rows : any_row;
         end
     endgenerate
 

@@ -165,15 +165,16 @@ module stream_merge #(
     skid_buffer #(
         .WIDTH (STREAM_WIDTH)
     ) u_output (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (merge_full),
-        .in_ready  (output_ready),
-        .in_data   (stream_word),
-        .out_valid (stream_valid),
-        .out_ready (stream_ready),
-        .out_data  ({stream_group[1], stream_client, stream_bytes, stream_error, stream_end, stream_start,
-                     stream_data})
+        .clk         (clk),
+        .reset       (reset),
+        .test_enable (scan_en),
+        .in_valid    (merge_full),
+        .in_ready    (output_ready),
+        .in_data     (stream_word),
+        .out_valid   (stream_valid),
+        .out_ready   (stream_ready),
+        .out_data    ({stream_group[1], stream_client, stream_bytes, stream_error, stream_end, stream_start,
+                       stream_data})
     );
 
     assign stream_group[0] = GROUP_LOW[0];

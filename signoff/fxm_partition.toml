@@ -1,0 +1,61 @@
+include = "signoff/fxm_partition.limits.toml"
+design = "designs/fxm_partition.json"
+patience = 4
+
+[files]
+synth = "build/fxm_partition/1_synth.v"
+odb = "build/fxm_partition/7_final.odb"
+gds = "build/fxm_partition/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fxm_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxm_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched by location after it"
+
+# Partition port budgets, derived in the specification from the top's budgets and the floorplan
+
+[[timing.port]]
+name = "pcs_*"
+modes = ["func"]
+input_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = "beat_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
