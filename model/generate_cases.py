@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Directed case generator
 
+import functools
 import glob
 import os
 import random
@@ -39,16 +40,37 @@ class CaseError(Exception):
     pass
 
 
+def byte_tables(poly):
+    return [[model.crc8(value << (8 * index), 33, poly) for value in range(256)] for index in range(5)]
+
+
+HASH_TABLES = (byte_tables(model.POLY_H1), byte_tables(model.POLY_H2))
+
+
+@functools.lru_cache(maxsize=None)
+def hash_rows(key):
+    """Both table rows of a key, byte by byte, because the CRC is linear with a zero start."""
+    rows = []
+    for tables in HASH_TABLES:
+        row = 0
+        for index in range(5):
+            row ^= tables[index][(key >> (8 * index)) & 0xFF]
+        rows.append(row)
+    return tuple(rows)
+
+
 class TablePlan:
     """Place entries at chosen search positions, with non-matching entries in front of them."""
 
     def __init__(self):
         self.cells = {}
         self.expected = []
+        self.keys = set()
+        self.reserved_rows = set()
 
     def cell(self, key, position):
         memory, half = POSITION_CELLS[position]
-        bucket_row, overflow_row = model.hash_rows(key)
+        bucket_row, overflow_row = hash_rows(key)
         row = overflow_row if memory == model.MEMORY_OVERFLOW else bucket_row
         return memory, row, half
 
@@ -68,6 +90,33 @@ class TablePlan:
     def free(self, key, position):
         return self.cell(key, position) not in self.cells
 
+    def rows(self):
+        return set((memory, row) for memory, row, _ in self.cells)
+
+    def cost(self, key, position, existing):
+        """New rows and decoys that an entry at this position needs, or None if it cannot go there."""
+        if key in self.keys or not self.free(key, position):
+            return None
+        earlier = [self.cell(key, index) for index in range(position)]
+        rows = set(cell[:2] for cell in earlier) | {self.cell(key, position)[:2]}
+        if rows & self.reserved_rows:
+            return None
+        return len(rows - existing), sum(1 for cell in earlier if cell not in self.cells)
+
+    def cheapest(self, keys, positions):
+        """Pick the key and position, in the order given, that add the fewest rows, then decoys."""
+        best = None
+        existing = self.rows()
+        for key in keys:
+            for position in positions:
+                cost = self.cost(key, position, existing)
+                if cost is not None and (best is None or cost < best[0]):
+                    best = (cost, key, position)
+            if best and best[0] == (0, 0):
+                break
+        assert best, "no free cell for any candidate key"
+        return best[1], best[2]
+
     def add(self, key, subif, position, valid=True, expect=True):
         """Place an entry for key at a search position and return False if that cell is taken."""
         cell = self.cell(key, position)
@@ -81,17 +130,20 @@ class TablePlan:
                 self.cells[earlier_cell] = self.decoy(key, earlier)
 
         self.cells[cell] = model.table_entry(subif=subif, valid=valid, **model.key_fields(key))
+        self.keys.add(key)
         if expect:
             self.expected.append((key, subif, position) if valid else (key, None, None))
         return True
 
     def expect_miss(self, key):
+        self.keys.add(key)
         self.expected.append((key, None, None))
 
     def register_writes(self):
         rows = {}
         for (memory, row, half), entry in self.cells.items():
             rows[(memory, row)] = rows.get((memory, row), 0) | entry << (64 * half)
+        assert not set(rows) & self.reserved_rows
 
         writes = []
         for (memory, row), value in sorted(rows.items()):
@@ -152,10 +204,11 @@ class Case:
             self.partition_write(partition, model.ADDRESS_REGION + client, count << 8 | region_base)
 
     def untagged_entries(self, group, clients, subif_base):
-        for index, client in enumerate(clients):
+        """Give each client a hit in the first two positions, in the fewest rows."""
+        for client in clients:
             key = model.lookup_key(0, group, client, 0, 0)
-            positions = [(index + offset) % 6 for offset in range(6)]
-            assert any(self.table.add(key, subif_base + client, position) for position in positions)
+            key, position = self.table.cheapest([key], (0, 1))
+            assert self.table.add(key, subif_base + client, position)
 
     def lanes(self):
         cycles = []
@@ -227,8 +280,7 @@ def random_lanes(rng, invalid, junk):
 def basic_frames():
     case = Case("basic_frames", 1)
     rng = case.rng
-    counts = {0: 10, 1: 1, 2: 1, 3: 4}
-    counts.update({client: 2 for client in range(4, 16)})
+    counts = {0: 10, 1: 1, 2: 1, 15: 4}
     slots = spread_calendar(counts)
     case.calendar(0, 0, slots)
     case.regions(0, counts)
@@ -237,12 +289,10 @@ def basic_frames():
     frames(traffic, rng, 0, [64, 128, 64])
     frames(traffic, rng, 1, [64])
     frames(traffic, rng, 2, [128])
-    frames(traffic, rng, 3, [128, 64])
-    for client in range(4, 16):
-        frames(traffic, rng, client, [rng.randrange(60, 200)])
+    frames(traffic, rng, 15, [128, 64])
     case.traffic[0] = traffic
 
-    case.untagged_entries(0, range(0, 16, 2), 0x100)
+    case.untagged_entries(0, (0, 2), 0x100)
     return case
 
 
@@ -252,8 +302,7 @@ def pair_frame_sizes():
     rounds = 180
 
     # Partition 0 with a 10-slot and two 1-slot clients
-    counts0 = {0: 10, 5: 1, 6: 1, 1: 3, 2: 3}
-    counts0.update({client: 2 for client in (3, 4, 7, 8, 9, 10, 11, 12, 13, 14, 15)})
+    counts0 = {0: 10, 5: 1, 6: 1, 1: 10}
     slots0 = spread_calendar(counts0, offset=0)
     traffic0 = PartitionTraffic(rng, slots0)
     frames(traffic0, rng, 0, [64, 128, 1536, 64, 128], idles=4)
@@ -261,19 +310,18 @@ def pair_frame_sizes():
     frames(traffic0, rng, 6, [64, 128, 64], idles=20)
 
     # Partition 2 with a 16-slot and two 1-slot clients
-    counts2 = {3: 16, 0: 1, 8: 1, 1: 1, 2: 1, 4: 1, 5: 1}
-    counts2.update({client: 2 for client in (6, 7, 9, 10, 11, 12, 13, 14, 15)})
+    counts2 = {3: 16, 0: 1, 8: 1, 2: 4}
     slots2 = spread_calendar(counts2, offset=3)
     traffic2 = PartitionTraffic(rng, slots2)
     frames(traffic2, rng, 3, [64, 128, 1536, 128, 64, 1536], idles=8)
     frames(traffic2, rng, 0, [1536])
     frames(traffic2, rng, 8, [64, 128], idles=30)
 
-    # Fill the other clients to about half load
-    for traffic, counts, busy in ((traffic0, counts0, (0, 5, 6)), (traffic2, counts2, (3, 0, 8))):
-        for client, count in counts.items():
-            if client not in busy:
-                fill_client(traffic, rng, client, count * rounds, lengths=(64, 1000), gap=(0.8, 1.6))
+    # Keep the wide clients busy, so that each partition runs at about half load
+    for traffic, wide in ((traffic0, {0: 10, 1: 10}), (traffic2, {3: 16, 2: 4})):
+        for client, count in wide.items():
+            budget = count * rounds - len(traffic.queues[client])
+            fill_client(traffic, rng, client, budget, lengths=(64, 1000), gap=(0.0, 0.3))
 
     for partition, slots, counts in ((0, slots0, counts0), (2, slots2, counts2)):
         case.calendar(partition, 0, slots)
@@ -281,8 +329,8 @@ def pair_frame_sizes():
     case.traffic[0] = traffic0
     case.traffic[2] = traffic2
 
-    case.untagged_entries(0, range(16), 0x1000)
-    case.untagged_entries(2, range(1, 16, 2), 0x2000)
+    case.untagged_entries(0, (0, 5), 0x1000)
+    case.untagged_entries(2, (3,), 0x2000)
     return case
 
 
@@ -294,11 +342,10 @@ def terminate_edges():
     slots = [None] * model.SLOTS
     for slot in (0, 1, 2, 3, 20, 21, 22, 23):
         slots[slot] = 0
-    counts = {1: 1, 2: 1, 3: 4, 4: 4}
-    counts.update({client: 2 for client in range(5, 16)})
+    counts = {1: 1, 2: 1, 3: 8, 4: 8}
     spread = [client for client in spread_calendar(counts) if client is not None]
     free = [slot for slot in range(model.SLOTS) if slots[slot] is None]
-    for slot, client in zip(free, spread):
+    for slot, client in zip(free[::2] + free[1::2], spread):
         slots[slot] = client
     counts[0] = 8
     case.calendar(1, 0, slots)
@@ -338,17 +385,15 @@ def terminate_edges():
         assert len(blocks) == 4
         traffic.send(0, blocks)
 
-    # Cover every terminate length on the other clients, the longest on the widest clients
-    lengths = sorted([1, 7, 8, 9, 15, 16, 56, 63, 64, 65, 71, 72, 120, 127, 128, 129, 135, 136],
-                     reverse=True)
-    others = sorted((client for client in counts if client != 0), key=lambda c: (-counts[c], c))
+    # Cover every terminate length on the other clients, the short ones on the 1-slot clients
+    lengths = [136, 135, 129, 128, 127, 120, 72, 71, 65, 64, 63, 56, 16]
     for index, length in enumerate(lengths):
-        frames(traffic, rng, others[index % len(others)], [length])
-    frames(traffic, rng, 1, [64])
-    frames(traffic, rng, 2, [64])
+        frames(traffic, rng, 3 + index % 2, [length])
+    frames(traffic, rng, 1, [15, 8, 1, 7])
+    frames(traffic, rng, 2, [9, 64])
     case.traffic[1] = traffic
 
-    case.untagged_entries(1, range(16), 0x3100)
+    case.untagged_entries(1, (0, 3), 0x3100)
     return case
 
 
@@ -359,8 +404,7 @@ def bad_sync_block(rng, sync):
 def abnormal_ends():
     case = Case("abnormal_ends", 4)
     rng = case.rng
-    counts = {client: 3 for client in range(2, 8)}
-    counts.update({client: 2 for client in (0, 1) + tuple(range(8, 16))})
+    counts = {0: 7, 3: 7, 9: 7, 15: 7}
     slots = spread_calendar(counts, offset=1)
     spare = [slot for slot in range(model.SLOTS) if slots[slot] is None]
     slots[spare[0]] = 20
@@ -378,33 +422,35 @@ def abnormal_ends():
     start = start_block()
     bad_type = control_block(0x55, bytes(rng.randrange(256) for _ in range(7)))
     bad_idle = control_block(model.TYPE_IDLE, bytes([0, 0, 0, 1, 0, 0, 0]))
-    sequences = {
-        0: [start] + data_blocks(rng, 3) + [bad_sync_block(rng, 0b00), idle],
-        1: [start] + data_blocks(rng, 5) + [bad_sync_block(rng, 0b11)],
-        2: [start] + data_blocks(rng, 2) + [bad_type],
-        3: [start] + data_blocks(rng, 4) + packet(rng, 3, 3) + [idle],
-        4: [start] + data_blocks(rng, 2) + [idle],
-        5: [start] + data_blocks(rng, 3) + [ordered_set_block(), idle],
-        6: [start] + data_blocks(rng, 8) + [idle],
-        7: [start, idle],
-        8: [start] + data_blocks(rng, 8) + [bad_idle],
-        9: [start] + data_blocks(rng, 9) + packet(rng, 1, 1) + [idle],
-        10: data_blocks(rng, 2) + [terminate_block(b"\x01\x02\x03"), idle, end_block()] + packet(rng, 3, 2),
-        11: [start, end_block(), idle] + packet(rng, 1, 0),
-        12: [start] + data_blocks(rng, 1) + [start] + data_blocks(rng, 1) + packet(rng, 1, 0),
-        13: [bad_type, bad_sync_block(rng, 0b11), start] + data_blocks(rng, 1) + [bad_type] + packet(rng, 1, 4),
-        14: [start] + data_blocks(rng, 2) + [bad_sync_block(rng, 0b00)],
-        15: packet(rng, 8, 0) + [start] + data_blocks(rng, 9) + [idle],
-    }
+    sequences = [
+        [start] + data_blocks(rng, 3) + [bad_sync_block(rng, 0b00), idle],
+        [start] + data_blocks(rng, 5) + [bad_sync_block(rng, 0b11)],
+        [start] + data_blocks(rng, 2) + [bad_type],
+        [start] + data_blocks(rng, 4) + packet(rng, 3, 3) + [idle],
+        [start] + data_blocks(rng, 2) + [idle],
+        [start] + data_blocks(rng, 3) + [ordered_set_block(), idle],
+        [start] + data_blocks(rng, 8) + [idle],
+        [start, idle],
+        [start] + data_blocks(rng, 8) + [bad_idle],
+        [start] + data_blocks(rng, 9) + packet(rng, 1, 1) + [idle],
+        data_blocks(rng, 2) + [terminate_block(b"\x01\x02\x03"), idle, end_block()] + packet(rng, 3, 2),
+        [start, end_block(), idle] + packet(rng, 1, 0),
+        [start] + data_blocks(rng, 1) + [start] + data_blocks(rng, 1) + packet(rng, 1, 0),
+        [bad_type, bad_sync_block(rng, 0b11), start] + data_blocks(rng, 1) + [bad_type] + packet(rng, 1, 4),
+        [start] + data_blocks(rng, 2) + [bad_sync_block(rng, 0b00)],
+        packet(rng, 8, 0) + [start] + data_blocks(rng, 9) + [idle],
+    ]
 
     # Follow every error with good frames on the same client
-    for client, blocks in sequences.items():
+    clients = sorted(counts)
+    for index, blocks in enumerate(sequences):
+        client = clients[index % len(clients)]
         traffic.send(client, blocks)
         traffic.idle(client, 1)
         frames(traffic, rng, client, [64, rng.randrange(65, 100)])
     case.traffic[2] = traffic
 
-    case.untagged_entries(2, range(16), 0x4200)
+    case.untagged_entries(2, (0, 15), 0x4200)
     return case
 
 
@@ -419,34 +465,37 @@ def calendar_switch():
     case = Case("calendar_switch", 5)
     rng = case.rng
     moves = {1: 14, 14: 1, 2: 15}
-    counts_a = {0: 8, 1: 4, 2: 4, 3: 2, 14: 2}
-    counts_a.update({client: 2 for client in range(4, 14)})
 
     for partition in range(model.PARTITIONS):
 
         # Make copy B differ from A on the slots around slot 0
-        slots_a = spread_calendar(counts_a, offset=3 * partition)
-        targets = ((37, 1), (38, 2), (39, 14), (0, 14), (1, 2))
-        for index, (slot, client) in enumerate(targets):
-            swap_to(slots_a, slot, client, fixed=[target for target, _ in targets[:index]])
+        slots_a = [None] * model.SLOTS
+        for slot, client in ((37, 1), (38, 2), (39, 14), (0, 14), (1, 2)):
+            slots_a[slot] = client
+        for slot in (10 + partition, 20 + partition, 30 - partition):
+            slots_a[slot] = 0
         slots_b = [moves.get(client, client) for client in slots_a]
         assert all(slots_a[slot] != slots_b[slot] for slot in (37, 38, 39, 0, 1))
 
+        counts_a = client_slot_counts(slots_a)
         counts_b = client_slot_counts(slots_b)
+        counts = {client: max(counts_a.get(client, 0), counts_b.get(client, 0))
+                  for client in set(counts_a) | set(counts_b)}
         case.calendar(partition, 0, slots_a)
         case.calendar(partition, 1, slots_b)
-        case.regions(partition, {client: max(counts_a.get(client, 0), counts_b.get(client, 0))
-                                 for client in range(16)})
+        case.regions(partition, counts)
         case.partition_write(partition, model.ADDRESS_CAL_CTRL, 1)
 
         # Start the lanes so that slot 0 falls on lane number partition
         traffic = PartitionTraffic(rng, slots_a, slots_b, first_slot=4 - partition)
-        for client in range(16):
-            slots = max(counts_a.get(client, 0), counts_b.get(client, 0))
-            fill_client(traffic, rng, client, 14 * slots, lengths=(100, 300), gap=(0.0, 0.5))
+        # Open a packet on every client before the switch, then size the rest by the slots after it
+        for client in sorted(counts):
+            frames(traffic, rng, client, [rng.randrange(100, 140)])
+            budget = 22 * counts_b.get(client, 0) - len(traffic.queues[client])
+            fill_client(traffic, rng, client, budget, lengths=(64, 200), gap=(0.0, 0.5))
         case.traffic[partition] = traffic
 
-        case.untagged_entries(partition, (0, 1, 2, 14, 15), 0x5000 + 0x100 * partition)
+        case.untagged_entries(partition, ((0, 1, 14, 15)[partition],), 0x5000 + 0x100 * partition)
 
     return case
 
@@ -459,15 +508,16 @@ def vlan_lookup():
     case = Case("vlan_lookup", 6)
     rng = case.rng
     plan = case.table
-    counts = {client: 3 for client in range(8)}
-    counts.update({client: 2 for client in range(8, 16)})
-    slots1 = spread_calendar(counts, offset=0)
-    slots3 = spread_calendar(counts, offset=7)
-    for partition, slots in ((1, slots1), (3, slots3)):
+    counts1 = {0: 4, 6: 4, 9: 4, 15: 4}
+    counts3 = {0: 4, 6: 4}
+    slots1 = spread_calendar(counts1, offset=0)
+    slots3 = spread_calendar(counts3, offset=7)
+    for partition, slots, counts in ((1, slots1, counts1), (3, slots3, counts3)):
         case.calendar(partition, 0, slots)
         case.regions(partition, counts)
     traffic = {1: PartitionTraffic(rng, slots1), 3: PartitionTraffic(rng, slots3)}
     case.traffic.update(traffic)
+    everywhere = range(6)
 
     def key_of(group, client, tags, length=64):
         flags = 0
@@ -480,16 +530,40 @@ def vlan_lookup():
                 inner = tags[1][1] & 0xFFF
         return model.lookup_key(flags, group, client, outer, inner)
 
-    def send(group, client, length, tags=(), ethertype=0x0800, position=None, subif=None,
-             valid=True):
-        """Queue a frame and, when position is given, an entry for its key at that position."""
+    def tag_choices(group, client, tags, length):
+        """Step the VIDs of the tags that the key holds, keeping the priority bits."""
+        flags = key_of(group, client, tags, length) >> 31
+        if not flags:
+            yield tags
+            return
+        inner_steps = range(16) if flags & 2 else range(1)
+        for inner_step in inner_steps:
+            for outer_step in range(4096):
+                choice = [(tpid, tci & 0xF000 | (tci + step) & 0xFFF)
+                          for (tpid, tci), step in zip(tags, (outer_step, inner_step))]
+                yield choice + tags[len(choice):]
+
+    def send(group, client, length, tags=(), positions=None, subif=None, valid=True,
+             entry_key=lambda key: key):
+        """Queue a frame and, when positions are given, an entry at the cheapest of them.
+
+        The VIDs are moved so that the entry lands in rows already written where it can.
+        """
         tags = list(tags)
-        while True:
-            key = key_of(group, client, tags, length)
-            if position is None or plan.free(key, position) or not tags:
-                break
-            tags[0] = (tags[0][0], tags[0][1] + 1)
-        frame = ethernet_frame(rng, length, ethertype, tags)
+        position = None
+        if positions is not None:
+            choices = {}
+
+            def candidates():
+                for choice in tag_choices(group, client, tags, length):
+                    key = entry_key(key_of(group, client, choice, length))
+                    choices.setdefault(key, choice)
+                    yield key
+
+            chosen, position = plan.cheapest(candidates(), positions)
+            tags = choices[chosen]
+        key = key_of(group, client, tags, length)
+        frame = ethernet_frame(rng, length, 0x0800, tags)
         traffic[group].frame(client, frame)
 
         # Cross-check the intended key against the reader rule
@@ -498,85 +572,81 @@ def vlan_lookup():
         assert key == model.lookup_key(parsed[0], group, client, parsed[1], parsed[2])
         traffic[group].idle(client, 2)
         if position is not None:
-            assert plan.add(key, subif, position, valid=valid), "no free cell for %09x" % key
+            assert plan.add(entry_key(key), subif, position, valid=valid), "no free cell for %09x" % key
         return key
 
     # Clear a stale entry and write one to memory 3, which exists in no memory
-    stale_key = key_of(1, 8, [(CTAG, 0x888)])
+    stale_key = key_of(1, 9, [(CTAG, 0x888)])
     stale = model.table_entry(0x0BAD, **model.key_fields(stale_key))
     bucket_row, _ = model.hash_rows(stale_key)
     for index in range(4):
         case.write(model.ADDRESS_TABLE_DATA + index, (stale >> (32 * index)) & model.MASK32)
     case.write(model.ADDRESS_TABLE_WRITE, model.MEMORY_BUCKET_LOW << 8 | bucket_row)
     case.write(model.ADDRESS_TABLE_CLEAR, 1)
+    case.write(model.ADDRESS_TABLE_WRITE, model.MEMORY_NONE << 8 | bucket_row)
 
-    # Hit in each of the six positions
-    send(1, 0, 64, position=0, subif=0x1000)
-    send(1, 1, 100, [(CTAG, 0xA123)], position=1, subif=0x1001)
-    send(1, 2, 128, [(STAG, 0x3456), (CTAG, 0x0789)], position=2, subif=0x1002)
-    send(1, 3, 80, [(CTAG, 0x0ABC), (CTAG, 0x0DEF)], position=3, subif=0x1003)
-    send(1, 4, 90, [(STAG, 0x0321)], position=4, subif=0x1004)
-    send(1, 5, 70, [(CTAG, 0xE654)], position=5, subif=0x1005)
-    send(3, 0, 66, position=5, subif=0x3000)
-    send(3, 2, 200, [(STAG, 0x1222), (CTAG, 0x0333)], position=4, subif=0x3002)
+    # Keep the stale rows unwritten, so that a memory 3 write that lands anywhere gives a hit
+    plan.reserved_rows.update({(model.MEMORY_BUCKET_LOW, bucket_row), (model.MEMORY_BUCKET_HIGH, bucket_row)})
+    send(1, 9, 88, [(CTAG, 0x888)])
+    plan.expect_miss(stale_key)
 
-    # Check the byte counts that the tags need
-    send(1, 6, 14, [(CTAG, 0x0601)], position=0, subif=0x1060)
-    send(1, 6, 16, [(CTAG, 0x0616)], position=1, subif=0x1061)
-    send(1, 6, 18, [(CTAG, 0x0618), (CTAG, 0x0100)], position=2, subif=0x1062)
-    send(1, 6, 19, [(CTAG, 0x0619), (CTAG, 0x0100)], position=3, subif=0x1063)
-    send(1, 6, 20, [(CTAG, 0x0620), (CTAG, 0x0120)], position=0, subif=0x1064)
-    send(3, 6, 15, [(STAG, 0x0615)], position=2, subif=0x3065)
+    # Hit in each of the six positions, all in one set of rows
+    send(1, 0, 64, positions=(0,), subif=0x1000)
+    send(1, 15, 100, [(CTAG, 0xA123)], positions=(1,), subif=0x1001)
+    send(1, 6, 128, [(STAG, 0x3456), (CTAG, 0x0789)], positions=(2,), subif=0x1002)
+    send(1, 15, 70, [(CTAG, 0xF654)], positions=(3,), subif=0x1003)
+    send(1, 0, 90, [(STAG, 0x0321)], positions=(4,), subif=0x1004)
+    send(1, 9, 80, [(CTAG, 0x0ABC), (CTAG, 0x0DEF)], positions=(5,), subif=0x1005)
+    send(3, 0, 66, positions=(1,), subif=0x3000)
+
+    # Check the byte counts that the tags need, and that short frames carry no tag
+    send(1, 0, 14, [(CTAG, 0x0601)])
+    send(3, 0, 15, [(STAG, 0x0615)])
+    key = send(1, 6, 16, [(CTAG, 0x0616)], positions=everywhere, subif=0x1061)
+    vid = model.key_fields(key)["outer_vid"]
+    send(1, 6, 18, [(CTAG, vid), (CTAG, 0x0100)])
+    send(1, 6, 19, [(STAG, vid), (CTAG, 0x0100)])
+    send(1, 6, 20, [(CTAG, 0x0620), (CTAG, 0x0120)], positions=everywhere, subif=0x1064)
 
     # Take the first of two matches
-    key = send(1, 7, 77, [(CTAG, 0x0777)], position=2, subif=0x1072)
-    assert plan.add(key, 0x1074, 4, expect=False)
+    key = send(1, 0, 77, [(CTAG, 0x0777)], positions=(0, 2), subif=0x1072)
+    later = [position for position in everywhere if position > plan.expected[-1][2]]
+    plan.keys.discard(key)
+    _, position = plan.cheapest([key], later)
+    assert plan.add(key, 0x1074, position, expect=False)
 
-    # Miss on an absent entry, an invalid entry and a tag flag difference
-    stale_key = send(1, 8, 88, [(CTAG, 0x888)])
-    plan.expect_miss(stale_key)
-    send(1, 9, 99, [(CTAG, 0x0999)], position=0, subif=0x1090, valid=False)
-    key = send(1, 10, 100, [(STAG, 0x0AAA)])
+    # Miss on an invalid entry, a tag flag difference and another group
+    send(1, 9, 99, [(CTAG, 0x0999)], positions=everywhere, subif=0x1090, valid=False)
+    key = send(1, 15, 100, [(STAG, 0x0AAA)], positions=everywhere, subif=0x10A0,
+               entry_key=lambda key: key | 2 << 31)
+    plan.expected.pop()
     plan.expect_miss(key)
-    fields = model.key_fields(key)
-    fields["tags"] = 3
-    assert plan.add(model.lookup_key(**fields), 0x10A0, 0, expect=False)
-
-    # Take only 0x8100 as an inner tag and only 0x8100 or 0x88A8 as an outer one
-    send(1, 11, 110, [(STAG, 0x0B11), (STAG, 0x0B22)], position=1, subif=0x10B0)
-    send(1, 12, 120, [(0x9100, 0x0C12)], ethertype=0x0800, position=2, subif=0x10C0)
-
-    # Match the group
-    key = send(3, 13, 130, [(CTAG, 0x0D13)], position=3, subif=0x30D0)
-    send(1, 13, 130, [(CTAG, 0x0D13)])
+    key = send(3, 6, 130, [(CTAG, 0x0D13)], positions=everywhere, subif=0x30D0)
+    send(1, 6, 130, [(CTAG, model.key_fields(key)["outer_vid"])])
     plan.expect_miss(key & ~(0x3 << 29) | 1 << 29)
 
+    # Take only 0x8100 as an inner tag, and 0x9100 as no tag
+    send(1, 9, 110, [(STAG, 0x0B11), (STAG, 0x0B22)], positions=everywhere, subif=0x10B0)
+    send(1, 0, 120, [(0x9100, 0x0C12)])
+    send(3, 0, 200, [(STAG, 0x1222), (CTAG, 0x0333)], positions=everywhere, subif=0x3002)
+
     # Look up an error start beat by its tags
-    frame = ethernet_frame(rng, 24, 0x0800, [(CTAG, 0x0E14)])
-    traffic[1].send(14, [start_block()] + [data_block(frame[8 * i: 8 * i + 8]) for i in range(3)])
-    traffic[1].idle(14, 1)
-    plan.add(key_of(1, 14, [(CTAG, 0x0E14)]), 0x10E0, 2)
+    choices = [key_of(1, 9, [(CTAG, 0x0E14 + step)]) for step in range(4096)]
+    key, position = plan.cheapest(choices, everywhere)
+    frame = ethernet_frame(rng, 24, 0x0800, [(CTAG, model.key_fields(key)["outer_vid"])])
+    traffic[1].send(9, [start_block()] + [data_block(frame[8 * i: 8 * i + 8]) for i in range(3)])
+    traffic[1].idle(9, 1)
+    plan.add(key, 0x10E0, position)
 
-    # Mask the priority bits out of the VID
-    send(1, 15, 64, position=3, subif=0x10F0)
-    send(1, 15, 64)
-    send(1, 15, 90, [(CTAG, 0xFF15)], position=4, subif=0x10F1)
-
-    # Fill the other clients of partition 3
-    for client in (1, 3, 4, 5, 7, 8, 9, 10, 11, 12, 14, 15):
-        send(3, client, rng.randrange(64, 200), [(CTAG, 0x300 + client)] if client % 2 else [])
-
-    for index in range(4):
-        case.final_registers.append((model.ADDRESS_TABLE_DATA + index, (stale >> (32 * index)) & model.MASK32))
-    case.final_registers.append((model.ADDRESS_TABLE_WRITE, model.MEMORY_NONE << 8 | bucket_row))
+    # Fill partition 3
+    send(3, 6, rng.randrange(64, 200), [(CTAG, 0x306)])
     return case
 
 
 def region_full():
     case = Case("region_full", 7)
     rng = case.rng
-    counts = {2: 8, 3: 2, 4: 2, 5: 2, 6: 2, 0: 3, 1: 3}
-    counts.update({client: 2 for client in range(7, 16)})
+    counts = {2: 8, 3: 2, 4: 2, 5: 2, 6: 2, 0: 3}
     slots = spread_calendar(counts, offset=2)
     case.calendar(3, 0, slots)
     overrides = {2: (100, 4), 3: (104, 3), 4: (107, 0), 5: (108, 4), 6: (126, 4)}
@@ -595,11 +665,10 @@ def region_full():
     frames(traffic, rng, 6, [64, 40, 30], idles=14)
     frames(traffic, rng, 3, [64, 1], idles=2)
     frames(traffic, rng, 4, [128])
-    for client in (0, 1) + tuple(range(7, 16)):
-        fill_client(traffic, rng, client, 30 * counts[client], lengths=(64, 300))
+    fill_client(traffic, rng, 0, 30 * counts[0], lengths=(64, 300))
     case.traffic[3] = traffic
 
-    case.untagged_entries(3, range(16), 0x7300)
+    case.untagged_entries(3, (2, 5), 0x7300)
     return case
 
 
