@@ -453,6 +453,8 @@ module sungari_fxm_tb;
     int          stream_ready_percent [STREAMS];
     int          meta_ready_mode [STREAMS];
     int          meta_ready_percent [STREAMS];
+    logic        stream_ready_next [STREAMS] = '{1'b0, 1'b0};
+    logic        meta_ready_next [STREAMS] = '{1'b0, 1'b0};
     bit          hold_pending [STREAMS];
     logic [527:0] hold_fields [STREAMS];
     longint      last_transfer_cycle = 0;
@@ -1252,10 +1254,12 @@ module sungari_fxm_tb;
       cycle++;
       monitor_outputs();
       drive_lanes();
-      stream0_ready <= ready_value(stream_ready_mode[0], stream_ready_percent[0]);
-      stream1_ready <= ready_value(stream_ready_mode[1], stream_ready_percent[1]);
-      meta0_ready <= ready_value(meta_ready_mode[0], meta_ready_percent[0]);
-      meta1_ready <= ready_value(meta_ready_mode[1], meta_ready_percent[1]);
+
+      // Choose the next ready levels
+      stream_ready_next[0] = ready_value(stream_ready_mode[0], stream_ready_percent[0]);
+      stream_ready_next[1] = ready_value(stream_ready_mode[1], stream_ready_percent[1]);
+      meta_ready_next[0] = ready_value(meta_ready_mode[0], meta_ready_percent[0]);
+      meta_ready_next[1] = ready_value(meta_ready_mode[1], meta_ready_percent[1]);
     endfunction
 
     function void register_port_step();
@@ -2913,6 +2917,14 @@ module sungari_fxm_tb;
   always @(posedge clk) begin
     bench.watchdog_step();
     bench.core_step();
+
+    // Drive the ready ports from the module, never from a class method.
+    // A nonblocking assignment in a class method is deferred by the simulator,
+    // which then leaves the design's logic behind the port on the old level.
+    stream0_ready <= bench.stream_ready_next[0];
+    stream1_ready <= bench.stream_ready_next[1];
+    meta0_ready <= bench.meta_ready_next[0];
+    meta1_ready <= bench.meta_ready_next[1];
   end
 
   always @(posedge reg_clk)
