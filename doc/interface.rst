@@ -44,7 +44,7 @@ Top ports
      - in
      - 1
      - async
-     - Core reset, active low
+     - Core reset, active low, at least 8 ``clk`` cycles long
    * - ``reg_clk``
      - in
      - 1
@@ -203,7 +203,8 @@ which the top does not override. All its ports are on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset from the top, active low
+     - Synchronous reset from the top, active low, at least 6 ``clk`` edges
+       long
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -274,7 +275,10 @@ which the top does not override. All its ports are on ``clk``.
      - Read data with ``cfg_rvalid``, else 0
 
 Tags and VIDs are 0 on beats that are not start beats. They are used by the
-top's lookup and do not appear on the streams.
+top's lookup and do not appear on the streams. ``beat_tags``,
+``beat_outer_vid`` and ``beat_inner_vid`` are decoded combinationally from
+registered beat fields, and all other partition outputs come straight from
+registers.
 
 
 Lanes and blocks
@@ -381,9 +385,15 @@ Lookup and metadata
 Each start beat on a stream, one with error included, gets one
 metadata word on the metadata channel of that stream. The *n*-th metadata word
 on ``meta0`` belongs to the *n*-th start beat on ``stream0``, and likewise for
-stream 1. The two channels are independent, so a metadata word can come before
-or after its beat. ``meta*_group`` and ``meta*_client`` equal the start beat's
-group and client. The metadata of a start beat that leaves its partition at
+stream 1. Only this order is guaranteed. Under stream backpressure a metadata
+word can reach the metadata port before its start beat is transferred on the
+stream. ``meta*_group`` and ``meta*_client`` equal the start beat's group and
+client.
+
+Each lookup has 8 places for metadata words, 7 in a queue and one in the
+metadata output register. While all 8 are taken, start beats of that stream are
+held at the merge. A place is taken when a start beat enters the merge register
+and returned in the cycle after its metadata transfers. The metadata of a start beat that leaves its partition at
 edge *t* is on the metadata port after edge *t* + 8 when uncontended, which is
 5 cycles after the start beat reaches the stream port.
 
@@ -584,8 +594,11 @@ Partition register map
 
 All partition registers reset to 0. After reset the calendar is
 disabled, copy A is active, no client has a region and both counters are 0.
-A client needs at least four rows to accept a packet. Regions of different
-clients must not overlap, and a row count above 128 is not supported.
+The calendar addresses of slots 40 to 63 read 0 and ignore writes. A client
+needs at least four rows to accept a packet, and the packet length that a
+region carries while the reader is stalled is derived in the specification
+(Partition, Why four free rows). Regions of different clients must not
+overlap, and a row count above 128 is not supported.
 
 Register port
 -------------
@@ -594,9 +607,11 @@ The port is a four-phase handshake on ``reg_clk``. You raise ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` held. The port raises ``reg_ack``
 when the access is done, and for a read ``reg_rdata`` is valid while
 ``reg_ack`` is high. You then drop ``reg_req``, the port drops ``reg_ack``,
-and only then may the next request start. After a write ``reg_rdata`` carries
-no meaning. Each access crosses to ``clk`` and back, so it takes several
-``reg_clk`` cycles.
+and only then may the next request start. While ``reg_ack`` is high after a
+write, ``reg_rdata`` shows the data of the last read and carries no meaning.
+Each access crosses to ``clk`` and back, so it takes several ``reg_clk``
+cycles. No request is taken while a table clear runs, so a request made then
+waits until the clear ends.
 
 At the partition, a request transfers on ``cfg_valid`` and ``cfg_ready``. A
 write transferred at edge *x* is in its register after that edge. A read
@@ -638,20 +653,36 @@ resource, and the outcome. Where the order is free, the table says so.
    * - Case
      - Outcome
    * - Calendar entry write in the cycle a lane looks that entry up
-     - The lane uses the old value. A write transferred at edge *x* applies to
-       blocks that the partition's lane register captures at edge *x* or
-       later. Blocks captured earlier, on any lane, use the old value.
-   * - ``CAL_CTRL`` write in a cycle that carries slot 0
-     - The pending flag is seen from the next cycle, so the switch happens at
-       the next cycle that carries slot 0 on a valid lane.
+     - The lane uses the old value. A write transferred at edge *x* changes
+       the entry at that edge and applies to blocks that the partition's lane
+       register captures at edge *x* or later. Blocks captured earlier, on any
+       lane, use the old value.
+   * - ``CAL_CTRL`` write in the switch cycle
+     - The switch is made with the next copy from before the write, and the
+       write leaves a new switch pending to the copy it names. The switch
+       cycle is the one in which blocks captured at edge *x* - 1 carry slot
+       0, for a write transferred at edge *x*.
    * - Second ``CAL_CTRL`` write while a switch is pending
      - The later next copy replaces the earlier one, and the switch still
        happens at the first slot-0 cycle.
+   * - Slot 0 on a valid lane whose entry is disabled
+     - A pending switch is made in that cycle. Only the slot number counts.
    * - Calendar switch and a client that loses all its slots
-     - Lanes before the slot-0 lane are applied first with the old copy. The
-       client's open packet is then closed as an abnormal end (end and error
-       on its open row, one ``ERROR_COUNT``) within ``CLIENTS`` cycles. A client
-       that was dropping leaves its packet without a count.
+     - Lanes before the slot-0 lane use the old copy. In the ``CLIENTS``
+       cycles after the switch cycle the clients are checked one per cycle in
+       increasing number against the copy active in that cycle. A client with
+       no enabled slot that is inside a packet and not dropping has its packet
+       closed as an abnormal end (end and error on its open row, one
+       ``ERROR_COUNT``). A dropping client is not closed and nothing is
+       counted for it.
+   * - Calendar write during the check after a switch
+     - A write that enables a slot of a client before its turn prevents its
+       close. A new switch restarts the check from client 0, and no client is
+       closed in a switch cycle.
+   * - Calendar write that removes a client's last slot from the active copy
+       while the client is inside a packet
+     - Nothing is closed, because only a switch starts the check. The packet
+       stays open until the client's next block or a later switch.
    * - Several blocks of one client in one cycle
      - Applied in lane order with the same result as in successive cycles.
        Only the free-row test differs, since it sees the rows in use at the
@@ -660,34 +691,38 @@ resource, and the outcome. Where the order is free, the table says so.
      - Queued, never lost. No effect is visible at the ports, because a row is
        released a fixed ``READY_DELAY`` after it completes.
    * - ``REGION[c]`` write while client *c* runs
-     - Client *c* is flushed. Its open packet ends without any further beat
-       and its blocks are ignored until its next start block. Its rows not yet
-       read, including rows still in the ready delay, are discarded, so a
-       packet that was partly delivered has no end beat on the stream. A beat
-       already in the reader's skid buffer is delivered. The next packet starts
-       at the new base row. Neither counter counts the discarded packets.
-       Other clients are not affected.
+     - Client *c* is flushed in the cycle after the write. Its open packet
+       ends without any further beat and without a count, its blocks in the
+       flush cycle are discarded, and it is outside a packet until its next
+       start block. Its rows not yet read from the banks are discarded,
+       including rows still in the ready delay and a row that the reader has
+       picked but not yet read. A packet that was partly delivered therefore
+       has no end beat on the stream. Rows already read from the banks are
+       delivered. The next packet starts at the new base row. Other clients
+       are not affected.
    * - Regions of two clients that overlap
      - Not supported. Beats of both clients can carry wrong bytes or
        descriptors. Other clients are not affected.
    * - ``TABLE_WRITE`` against lookups in flight
-     - The engine accepts the command at edge *a*, 2 to 3 ``clk`` cycles after
-       the front end raises its request. Both copies are written at one edge
-       *W* between *a* + 3 and *a* + 21. A lookup that reads before *W* sees the
-       old row and one that reads after *W* the new row. A lookup reads one
-       edge after its start beat first reaches an uncontended stream port.
-       A start beat already on the stream port when ``reg_req`` rises gets
-       the old row, and a packet whose start block enters the west port
-       after ``reg_ack`` rises gets the new row. Between these, the results of
-       each stream for that row change once from old to new, at the same edge
-       for both streams.
+     - Both copies are written at one edge *W*, at which the engine raises its
+       acknowledge. ``reg_ack`` rises 2 to 3 ``reg_clk`` edges later, about 11
+       to 17 ``clk`` cycles. A start beat that enters the merge register at
+       edge *A* (*t* + 2 for an uncontended beat that leaves its partition at
+       edge *t*) reads the tables at *A* + 2. Every start beat transferred on
+       the stream at or before *W* gets the old row, and every start beat that
+       enters the merge register at *W* - 1 or later gets the new row. With
+       ``stream*_ready`` high, each start beat transferred after ``reg_ack``
+       rises gets the new row. Under stream backpressure up to 3 start beats
+       with results from the old row can be transferred after ``reg_ack``.
    * - ``TABLE_CLEAR`` against lookups in flight
      - Lookups already past the merge read the old or the cleared row. Start
        beats behind them wait at the merges until the clear ends and then miss
        until you write entries. Beats that are not start beats keep flowing.
-   * - Start beat held for the table or the metadata FIFO
-     - Only that partition's beats wait. The other partition of the pair keeps
-       sending beats that are not start beats.
+   * - Start beat held for a table write or clear, or for metadata places
+     - Only start beats are held. A held start beat stops the later beats of
+       its own partition, which wait behind it, and never blocks the other
+       partition's beats. After every granted beat the merge gives priority to
+       the other partition.
    * - Two register requests
      - Never meet. The port serves one request at a time.
    * - Counter read in the cycle of an increment
@@ -709,6 +744,11 @@ the reset each client is outside a packet until its next start block. Stream
 and metadata valids are low during a core reset, ``beat_valid`` is low and
 ``cfg_ready`` is low during a partition reset, and ``reg_ack`` is low during a
 register port reset.
+
+The minimum length of ``rst_n`` in the port tables must be met with ``clk``
+running. The partitions' pipeline registers carry no reset and are cleared
+only while the reset lasts. The reset synchronizer and the top's reset register
+delay the reset at the partition but do not shorten it.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,10 @@ Ports, registers, formats and the outcome of colliding requests are given in
 the Sungari-FXM interface description. This document gives the design, the
 rules that the data path follows, and the derivation of its sizes, budgets and
 margins. Figures marked *(estimate)* rest on estimates and are replaced by the
-run named beside them.
+run named beside them. Measured figures carry the name of their run in the run
+records under ``runs/``. The partition placement runs are P1, P2 (after an RTL
+update) and P3 (after the descriptor change, on the current RTL), S1 is a
+synthesis at ``CLIENTS`` = 12, and T1 is the top placement run.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -33,7 +36,8 @@ run named beside them.
        1 x ``thermal_sensor``
 
 The sizing parameter is ``CLIENTS``, the number of clients per partition. It is
-16, and the design is legal from 12 to 20. Throughput does not depend on it.
+16, and the design is legal from 12 to 20. Throughput does not depend on it,
+and 12 clients give no smaller partition (Floorplan, Partition size).
 
 
 Clocks, resets and modes
@@ -74,7 +78,12 @@ reset port (``rst_n``, ``reg_rst_n``, ``sensor_rst_n``). A two-flop
 domain and is bypassed in ``test_mode``. The top registers the core reset once
 more for each partition and drives the partition's ``rst_n`` from that
 register. The partition therefore sees a synchronous reset and needs no
-synchronizer. Datapath registers that are qualified by a valid carry no reset.
+synchronizer. Datapath registers that are qualified by a valid carry no reset,
+and neither do the partition's pipeline registers. While the partition is in
+reset its calendar is disabled, and the empty lanes it passes on clear the
+later stages. The reset must therefore last at least 6 ``clk`` edges at the
+partition, and the interface description gives the resulting minimum length
+of ``rst_n`` at the top.
 
 Two signals cross between domains. The register request crosses from
 ``reg_clk`` to ``clk`` as a four-phase handshake of levels through
@@ -150,10 +159,13 @@ cycle that carries slots 38, 39, 0 and 1 on lanes 0 to 3 belongs to two
 calendar rounds, and a single copy for the whole cycle would map slots 38 and
 39 of the old round through the new calendar.
 
-After a switch, each client that has no enabled slot in the new copy and is
-inside a packet has that packet closed as an abnormal end (below). These closes
-go through a dedicated close port, one client per cycle in increasing client
-number, and are all done within ``CLIENTS`` cycles of the switch.
+A switch starts a presence scan. Clients 0 to ``CLIENTS`` - 1 are checked one
+per cycle against the copy active in that cycle, and a client with no enabled
+slot is closed through a dedicated close port. The close is an abnormal end
+(below) and applies only to a client that is inside a packet and not dropping.
+Only a switch starts the scan. The outcomes of the corner cases, a write during
+the scan among them, are given in the interface description (Where requests
+meet).
 
 Row rules
 ---------
@@ -172,7 +184,9 @@ Terminate T\ *n*
    Ignored outside a packet. While dropping, it ends the packet. Otherwise, if
    *w* = 8, T0 completes the pending row with end and 64 bytes, and T\ *n* with
    *n* > 0 completes the pending row without end and writes its *n* bytes as
-   word 0 of a new row, which completes with end and *n* bytes. If *w* < 8, the
+   word 0 of a new row, which completes with end and *n* bytes. When that new
+   row cannot open because the region is full, the packet ends as under Region
+   full below, with one ``DROP_COUNT``. If *w* < 8, the
    *n* bytes are written at word *w* and the row completes with end and
    8\ *w* + *n* bytes. A packet with no client bytes at all writes nothing and
    counts as an abnormal end. Bytes of a terminate word beyond its *n* bytes
@@ -220,15 +234,20 @@ two successive groups of S, T1, S, T1 open four rows against two free ones and
 overwrite two unread rows. A region with fewer than four rows therefore accepts
 no packet.
 
+A client's own open rows count as in use. Opening row *k* of a packet in a
+region of *R* rows with an idle reader needs *R* - (*k* - 1) >= 4, so such a
+region carries packets of at most *R* - 3 rows. Longer packets pass through a
+small region only while the reader keeps up.
+
 Bank write buffering
 --------------------
 
 Each bank has a queue that takes up to four words a cycle, one per lane, and
 writes one word a cycle into its SRAM. Each word of a client goes to the bank
 after the bank of that client's previous word (the running bank pointer, modulo
-8), and the pointer returns to 0 only at reset and at a ``REGION`` write. A row
-descriptor keeps the bank of its word 0 (the start bank), and the reader
-rotates by it. The queue depth is
+8), and the pointer returns to 0 only at reset and at a ``REGION`` write. The
+reader rotates each row back by the bank of its word 0 (the start bank), which
+it derives as given under Reader. The queue depth is
 
    ``QUEUE_DEPTH`` = 3 x ceil(``CLIENTS``/4) + 1 (13 at 16 clients).
 
@@ -294,10 +313,50 @@ Reader
 
 The reader serves clients with ready rows round robin, starting after the
 client it served last. It reads the client's oldest ready row from all eight
-banks, rotates the words by the start bank, zeroes bytes at and beyond the
-byte count on an end beat, parses VLAN tags on a start beat and delivers at
-most one beat a cycle through a two-entry skid buffer. The row is freed when it
-is read.
+banks, rotates the words back by the start bank, zeroes the bytes at and beyond
+the byte count and delivers at most one beat a cycle through a two-entry skid
+buffer. The row is freed when it is read. A ``REGION`` write drops a row of its
+client that has been picked but not yet read from the banks, and a row already
+read is delivered as a beat.
+
+.. list-table:: Row descriptor
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ``end``
+     - Last row of a packet
+   * - [1]
+     - ``error``
+     - Packet ended abnormally or was cut short
+   * - [7:2]
+     - ``bytes``
+     - Valid bytes, 0 means 64. Every row without end carries 0.
+
+The start flag and the start bank are not stored. The reader keeps them per
+client. A row starts a packet when the client's previous row had end, or when
+it is the client's first row after reset or after a ``REGION`` write. The start
+bank comes from a read bank pointer that is 0 after reset and after a
+``REGION`` write and advances by (``bytes`` + 7) >> 3 words, modulo 8, after
+each row, with a count of 0 taken as 64.
+
+The derivation is exact because the reader counts the same words as the writer.
+A client's rows are read in the order in which they were opened. Every packet
+that writes a row ends with a row that has end, whether by a terminate, an
+abnormal end, a region-full drop or a presence close. The byte count of a row
+is 8 times its words, less the unused bytes of its last word, so
+(``bytes`` + 7) >> 3 is exactly the number of words written to the row. The
+writer's pointer advances by one for each word, and both pointers restart at 0
+together, at reset and at a ``REGION`` write, which also discards every unread
+row of the client.
+
+VLAN tags are parsed on start beats from the skid buffer's registered
+outputs. ``beat_tags``, ``beat_outer_vid`` and ``beat_inner_vid`` are therefore
+decoded after the register, and all other beat outputs come straight from
+registers.
 
 
 Top
@@ -308,17 +367,22 @@ Merge and streams
 
 Stream 0 merges partitions 0 and 2 and stream 1 merges partitions 1 and 3. Each
 beat passes a boundary register at the partition pins, a merge register that
-takes one beat from either partition per cycle in round robin, and a stream
-output register with a skid buffer. A beat that leaves its partition at edge
+takes one beat from either partition per cycle, and a stream output register
+with a skid buffer. After every granted beat the priority passes to the other
+partition. A beat that leaves its partition at edge
 *t* is on the stream port after edge *t* + 3 when uncontended. Beats of
 different clients interleave on a stream, and each carries its group (the
 partition number) and client.
 
-The merge holds a start beat while the metadata FIFO of its lookup has no room,
-counting all lookups between the merge register and the FIFO. Six lookups can
-be in flight there, one more waits in the metadata output register, and a place
-is returned one cycle after its metadata leaves, so eight places sustain one
-lookup per cycle.
+The merge holds a start beat in its boundary register while its lookup has no
+credit or a table write or clear holds start beats (Table clear and table
+writes). Beats that are not start beats are never held, and a held start beat
+does not stop the other partition's beats. The lookup's metadata queue holds 7
+entries behind the metadata output register, and the merge starts with one
+credit for each of these 8 places. A credit is taken when a start beat enters
+the merge register and returned in the cycle after its metadata transfers. With
+``meta*_ready`` high a credit comes back 8 cycles after it was taken, so eight
+credits sustain one lookup per cycle.
 
 Stream overload at line rate
 ----------------------------
@@ -386,7 +450,7 @@ defined in the interface description.
 
    * - Stage
      - Edge
-     - Work in the cycle before the edge (SS, estimate, trial synthesis)
+     - Work in the cycle before the edge (SS, estimate)
    * - Boundary register
      - *t* + 1
      - Route from the partition pin (about 30 ps)
@@ -410,7 +474,7 @@ defined in the interface description.
      - Priority of six matches and the 16-bit select (about 150 ps)
    * - Metadata output register
      - *t* + 8
-     - FIFO write and output
+     - Queue write and output
 
 The metadata of a start beat that leaves its partition at edge *t* is on the
 metadata port after edge *t* + 8 when uncontended, five cycles after the stream
@@ -431,9 +495,11 @@ neither lookup reads. The engine accepts the command at edge *a*, and the
 earliest write is at edge *a* + 3. If neither lookup has left a read-free cycle
 within 16 cycles, the engine raises a hold that keeps start beats out of both
 merges, and the start beats already past the merge drain from the hash stage.
-The last possible write edge is *a* + 21. A lookup reads either before the
-write edge and sees the old row, or after it and sees the new row. The outcome
-seen at the ports is given in the interface description.
+The write then follows within 3 cycles, so the last possible write edge is
+*a* + 21. Both copies are written at the same edge *W*, and the engine raises
+its acknowledge at *W*. A lookup reads either before *W* and sees the old row,
+or after it and sees the new row. The outcome seen at the ports is given in the
+interface description.
 
 Register port and configuration engine
 --------------------------------------
@@ -453,9 +519,12 @@ stage can first see the request level, so the word's path from the front end
 is bounded at 1.5 ns, inside two core periods less setup. The read data is
 stable while the acknowledge is high and is bounded at 5 ns.
 
-The engine writes the partitions through a registered configuration bus with a
-stage next to each partition. That stage and the partition's reset register sit
-within 60 um of the partition's ``cfg`` and ``rst_n`` pins.
+The configuration bus is driven from one register stage in the engine to all
+four partitions, each of which has its own ``cfg_valid``. The read data returns
+as the OR of the four ``cfg_rdata`` buses, which is exact because a partition
+drives 0 outside its read pulse. In T1 this bus reaches the partition pins
+426 ps after the clock, and its budget is given under Partition port budgets.
+The top registers ``rst_n`` once for each partition.
 
 Sensor
 ------
@@ -463,7 +532,8 @@ Sensor
 ``thermal_sensor`` is a 20 x 16 um black box with pins ``clk``, ``enable``,
 ``reading[9:0]``, ``alarm``, ``VDD`` and ``VSS``. It has 1.8 ns clock to
 output, 0.9 ns setup and 0.2 ns hold, and draws 1.5 mW. The project writes its
-LEF (supply pins on M6, obstructions below), its Liberty views and its stub.
+LEF (supply pins on M6, obstructions below), its Liberty views, which give the
+1.5 mW as leakage power, and its stub.
 The sensor interface on ``sensor_clk`` drives ``enable`` high out of reset and
 registers ``reading`` and ``alarm`` in each cycle. After each 16 sensor cycles
 it copies the registered pair into a held word and flips a toggle. The core
@@ -574,19 +644,19 @@ remains inside the top and the estimate against it.
    * - Ports
      - Budget
      - Path inside the top
-     - Need and margin (estimate)
+     - Need and margin (estimate unless T1 is named)
    * - ``pcs_block``, ``pcs_valid``, ``pcs_slot``
      - input 355 ps
      - Port buffer and route to the partition pin, allowed 680 - 355 = 325 ps
-     - 208 ps for partitions 1 and 3 (200 um), 55 ps for 0 and 2, margin 77 ps
-       after the 40 ps clock allowance
+     - 208 ps for partitions 1 and 3 (200 um), 55 ps for 0 and 2. T1 gives
+       201 ps to partition 1, margin 84 ps after the 40 ps clock allowance
    * - ``stream*`` and ``meta*`` outputs
      - output 400 ps
      - Output register at the east edge to the port, allowed 462 ps
      - 185 ps, margin 277 ps
    * - ``stream*_ready``, ``meta*_ready``
      - input 400 ps
-     - Port to the output skid and the FIFO read side at the east edge,
+     - Port to the output skid and the metadata queue at the east edge,
        allowed 429 ps
      - 254 ps, margin 175 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
@@ -617,54 +687,73 @@ Partition port budgets
 
 A partition's budgets follow from the top's budgets and the floorplan
 distances. For each group the table gives the estimated need on each side of
-the partition pin. The budget at the pin leaves both sides a margin, and the
-two sides plus the 27 ps uncertainty never add up to more than the period. All
-minimum delays are 0 ps.
+the partition pin and the top side measured in T1. The budget at the pin is
+binding for both levels. It leaves both sides a margin, and the two sides plus
+the 27 ps uncertainty never add up to more than the period. T1 was timed with
+ideal clocks, so the 40 ps clock allowance is added to its arrivals for the
+margin. All minimum delays are 0 ps.
 
 .. list-table:: Partition budgets in ``func``
    :header-rows: 1
-   :widths: 26 10 26 26 12
+   :widths: 20 7 21 21 21 10
 
    * - Ports
-     - Direction
+     - Dir
      - Top side (estimate)
+     - Top side (T1)
      - Partition side (estimate)
      - Budget
    * - ``pcs_block``, ``pcs_valid``, ``pcs_slot``
      - in
-     - 355 + 50 + 200 um x 0.79 + 40 = 603 ps, margin 77 ps
+     - 355 + 50 + 200 um x 0.79 + 40 = 603 ps
+     - 355 + 201 of port driver and route = 556 ps, margin 84 ps
      - Route 30 + setup 33 = 63 ps, margin 119 ps
      - 680 ps
    * - ``beat_*`` outputs
      - out
      - Route 40 um 32 + setup 33 + 40 = 105 ps, margin 295 ps
-     - Clock to output 111 + route 24 + buffer 50 = 185 ps, margin 277 ps
+     - Not reported
+     - Clock to output 111 + route 24 + buffer 50 = 185 ps, and 300 ps with
+       the VLAN decode of 115 ps, margin 162 ps
      - 400 ps
    * - ``beat_ready``
      - in
-     - Clock to output 111 + arbitration 120 + route 32 + 40 = 303 ps,
-       margin 97 ps
-     - Buffer 50 + tree to the skid enables 180 + route 30 + setup 33 =
-       293 ps, margin 169 ps
-     - 400 ps
+     - Clock to output 111 + arbitration 120 + route 32 + 40 = 303 ps
+     - 423 to 445 ps, margin 115 ps
+     - Buffer 50 + route 30 + two gates 40 + clock gate setup 40 = 160 ps,
+       margin 102 ps
+     - 600 ps
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``
      - in
-     - Clock to output 111 + route 60 um 47 + 40 = 198 ps, margin 152 ps
-     - Buffer 50 + decode and fanout 250 + setup 33 = 333 ps, margin 179 ps
-     - 350 ps
+     - Clock to output 111 + route 60 um 47 + 40 = 198 ps with a bus stage
+       beside each partition
+     - ``cfg_addr`` 426 ps from one stage for all four partitions (294 ps of
+       wire), margin 24 ps without the clock allowance
+     - Buffer 50 + decode and fanout 250 + setup 33 = 333 ps, margin 79 ps
+     - 450 ps
    * - ``cfg_ready``, ``cfg_rvalid``, ``cfg_rdata``
      - out
-     - Route 47 + setup 33 + 40 = 120 ps, margin 280 ps
+     - Route back to the one stage 294 + OR 30 + setup 33 + 40 = 397 ps,
+       margin 3 ps
+     - Not reported
      - Clock to output 111 + route 47 + buffer 50 = 208 ps, margin 254 ps
      - 400 ps
 
-Partition outputs come straight from registers. The lanes go into registers
-with no logic in front. In ``shift`` all partition data ports, ``scan_in``,
-``scan_out``, ``scan_en`` and ``test_mode`` included, have 4.5 ns in and out,
-which is the top's 4 ns plus up to 0.3 ns of route from the north edge and
-leaves the partition 5.5 ns. The budgets are checked flat by the timing run
-across both levels, which replaces the estimates in the table.
+In the partition, ``beat_ready`` reaches only the enables of the two clock gates
+of the skid buffer and a few control flops, never its data registers. The
+configuration bus leaves no room for the clock allowance. The top's clock tree
+must keep the engine's bus register within 24 ps of the partitions' clock pins,
+and the read path back to it within 3 ps of its estimate. Otherwise the bus
+needs a register stage beside each partition.
 
+Partition outputs come straight from registers, except ``beat_tags``,
+``beat_outer_vid`` and ``beat_inner_vid``, which are decoded from registered
+beat fields (Reader). The lanes go into registers with no logic in front. In
+``shift`` all partition data ports, ``scan_in``, ``scan_out``, ``scan_en`` and
+``test_mode`` included, have 4.5 ns in and out, which is the top's 4 ns plus up
+to 0.3 ns of route from the north edge and leaves the partition 5.5 ns. The
+budgets are checked flat by the timing run across both levels, which replaces
+the estimates in the table.
 
 Floorplan
 =========
@@ -673,40 +762,51 @@ Partition size
 --------------
 
 The outline counts the SRAMs inside the 56% utilization (cells, taps and
-macros over the core). The cell count is the estimate of 23,000 per partition
-in the Sungari-FXM requirements, of which the register inventory under Scan
-puts 14,300 in scan flops.
+macros over the core), and the cell count is measured. P3 synthesizes the
+partition at 16 clients to the figures below. The planned 23,000 cells did not
+hold, because the bank queues alone hold 7,480 flops and need wide
+multiplexers. The locked limit of 46,000 cells admits 1.5 times as many, which
+is 69,000 logic cells (cells other than buffers and ties), and the partition
+stays 3% below it.
 
-.. list-table:: Partition area at 16 clients (estimate, trial synthesis)
+.. list-table:: Partition size at 16 clients
    :header-rows: 1
-   :widths: 52 20 28
+   :widths: 50 30 20
 
    * - Item
-     - Count
-     - Area (um²)
-   * - Scan flops, ``SDFHx1`` at 0.3645 um²
-     - 14,300
-     - 5,212
-   * - Other cells at 0.09 um² on average
-     - 8,700
-     - 783
-   * - Tap cells, every 25 um of each row
-     - 3,400
-     - 100
+     - Value
+     - Run
+   * - Cells after synthesis
+     - 73,593
+     - P3
+   * - Logic cells, without buffers and ties
+     - 67,098
+     - P3
+   * - Flops
+     - 14,999
+     - P3
    * - Banks, 8.36 x 33.6 um
      - 8
-     - 2,247
-   * - Total
      -
-     - 8,342
-   * - Outline at 56%
-     -
-     - 14,896
+   * - Outline
+     - 159.408 x 159.840 um
+     - P3
+   * - Utilization
+     - 55.8%
+     - P3
 
-The bank queues alone hold 7,480 flops and need wide multiplexers, so the trial
-synthesis is likely to exceed 23,000 cells. Its cell area replaces the first
-three rows, and ``CLIENTS`` is then set within its legal range from it. The
-outline grows by 1/0.56 of any added cell area.
+Fewer clients do not make the partition smaller. S1 synthesized 12 clients on
+the RTL before the descriptor change to 79,222 cells, against about 76,000 at
+16 clients on the same RTL, so ``CLIENTS`` stays 16. The floorplan script
+sizes the partition as a square core at the utilization, rounded to the row and
+site grid.
+
+Top size
+--------
+
+In T1 the top's own logic synthesizes to about 18,900 cells with 7,336 flops,
+against 17,000 cells planned. The locked limit of 34,000 cells admits 1.5
+times as many, so the top stays far below it.
 
 Die outline
 -----------
@@ -714,39 +814,42 @@ Die outline
 Partitions 0 and 1 form the north row and partitions 2 and 3 the south row,
 mirrored about the x axis so that the band edge of each partition faces the
 band. A horizontal band across the middle holds the top's logic and macros, and
-the sensor sits at the exact center of the die. With partition width *Pw*,
-height *Ph*, a 12 um channel between the partitions of a row, a 6 um strip on the
-west edge and a band of height *B*, the die is 2\ *Pw* + 18 um wide and
-2\ *Ph* + *B* tall.
+the sensor sits at the center of the die. The die must be 1.5 times as tall as
+wide. Its width is two partitions, a 12 um channel between them and a 2.16 um
+strip on the west and east edges, rounded up to the site grid:
+2 x 159.408 + 12 + 2 x 2.16 = 335.136 um, which becomes 335.232 um. The height
+is 1.5 times that to within 0.1%, chosen so that the sensor's M4 pins fall on
+tracks. The band takes what remains after the two partition rows and a 4.32 um
+strip on the north and south edges, 502.816 - 2 x 159.840 - 2 x 4.32 = 174.5 um.
+It must be at least 106 um tall, so that the 84 um upright table SRAMs leave
+room above and below them and around the sensor, and the square partitions
+leave it well above that floor.
 
-The die must be 1.5 times as tall as wide, which gives
-*Ph* = 1.5\ *Pw* + 13.5 - *B*/2. The band must be at least 106 um tall, so
-that the 84 um upright table SRAMs leave room above and below them and around
-the sensor. Die area is 1.5 x (2\ *Pw* + 18)², so the smallest die takes the
-smallest *Pw*, which is reached with *B* at its floor. Solving
-*Pw* x (1.5\ *Pw* - 39.5) = 14,896 um² gives the outline below. Square
-partitions of 122 um would need a 149 um band and a die 14% larger.
-
-.. list-table:: Outline (estimate, trial synthesis)
+.. list-table:: Outline
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 46 20
 
    * - Item
      - Size
+     - Run
    * - Partition
-     - 113.7 x 131.0 um (56.0%)
+     - 159.408 x 159.840 um (55.8%)
+     - P3
    * - Die
-     - 245.4 x 368.1 um (height / width = 1.5)
+     - 335.232 x 502.816 um (height / width = 1.4999)
+     - T1
    * - Band
-     - 106.1 um
+     - 174.5 um
+     - T1
    * - Channel between partitions
-     - 12 um
-   * - West strip
-     - 6 um
-
-The floorplan script rounds the outline to the row and site grid. The west
-strip carries the port buffers and the short routes into the lane pins of
-partitions 0 and 2, which face the die edge.
+     - 12.000 um
+     - T1
+   * - Edge strips
+     - 2.16 um west and east, 4.32 um north and south
+     - T1
+   * - Sensor, lower left corner
+     - (157.616, 243.408) um, centered on the die
+     - T1
 
 Placement
 ---------
@@ -760,10 +863,10 @@ longest lane route is about 200 um *(estimate, pin placement)*.
 Stream 0 has its merge, its lookup and its three table SRAMs in the west half
 of the band and stream 1 in the east half. The SRAMs stand upright in groups of
 three with their pins facing their lookup logic. The output registers, skid
-buffers and metadata FIFO read sides of both streams sit at the east edge, so
+buffers and metadata queues of both streams sit at the east edge, so
 merged stream 0 and its metadata cross the center of the band. There they meet
 the lane buses of partitions 1 and 3 next to the sensor's blocked area. The
-40 um of band above and below the blocked area gives about 1,450 M4 and M6
+74 um of band above and below the blocked area gives about 2,700 M4 and M6
 tracks on each side against about 700 wires *(estimate, first global route)*.
 This crossing is the main congestion risk and is judged first at global route.
 
@@ -865,49 +968,44 @@ by location after it.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 22 14 10 24 16 14
+   :widths: 20 14 9 23 22 12
 
    * - Level
      - Domain
      - Chains
      - Top ports
-     - Flops (estimate)
+     - Flops
      - Capacity
    * - ``fxm_partition`` *p*
      - ``clk``
      - 16
      - ``scan_in/out[16p +: 16]``
-     - 14,300
+     - 14,999 (P3), about 940 a chain
      - 16,000
    * - ``sungari_fxm``
      - ``clk``
      - 10
      - ``scan_in/out[73:64]``
-     - 8,100
+     - About 7,220
      - 10,000
    * - ``sungari_fxm``
      - ``reg_clk``
      - 1
      - ``scan_in/out[74]``
-     - 90
+     - About 90 *(estimate)*
      - 1,000
    * - ``sungari_fxm``
      - ``sensor_clk``
      - 1
      - ``scan_in/out[75]``
-     - 30
+     - About 30 *(estimate)*
      - 1,000
 
-The partition estimate is the bank queues (8 x 13 words of 71 bits, 7,480 with
-pointers), the row tracker (128 descriptors of 12 bits and the ready delay
-line, 2,350), the reader and its skid buffer (1,750), the front stages and
-client state (2,300) and the configuration registers (360). The top's ``clk``
-estimate is the boundary registers (2,200), the merges (1,100), the output skid
-buffers (2,100), the lookups (1,100), the metadata FIFOs (400), and the engine
-with its configuration bus (1,200). The partition sits at 89% of its capacity.
-The trial synthesis confirms both counts, and a count above capacity changes
-the scan port width before the RTL freeze.
-
+T1 counts 7,336 flops in the top over its three domains, and the ``clk``
+figure is that count less the estimates of the other two. The partition sits at
+94% of its capacity and the top's ``clk`` chains at 72%. The row tracker's
+descriptors are 8 bits wide (Reader), and the bank queues are the largest group
+of partition flops (8 x 13 words of 71 bits, 7,480 with pointers).
 
 Verification
 ============

@@ -33,21 +33,25 @@ modes = ["func"]
 input_ns = [0.0, 0.68]
 
 [[timing.port]]
+name = "beat_ready"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
 name = "beat_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "*"
@@ -59,3 +63,12 @@ output_ns = [0.0, 4.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Macros of the rest of the RTL, which the top-level bench needs around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "thermal_sensor"
+model = ["models/thermal_sensor.sv"]
