@@ -454,11 +454,23 @@ module sungari_fxm_tb;
     int          meta_ready_mode [STREAMS];
     int          meta_ready_percent [STREAMS];
     logic        stream_ready_next [STREAMS] = '{1'b0, 1'b0};
+    logic [1055:0] lane_block_next = '0;
+    logic [15:0] lane_valid_next = '0;
+    logic [95:0] lane_slot_next = '0;
     logic        meta_ready_next [STREAMS] = '{1'b0, 1'b0};
     bit          hold_pending [STREAMS];
     logic [527:0] hold_fields [STREAMS];
     longint      last_transfer_cycle = 0;
+    logic        core_reset_level = 1'b0;
+    logic        register_reset_level = 1'b0;
+    logic        sensor_reset_level = 1'b0;
     int          core_reset_cycles = 0;
+
+    // Merge order
+    bit          alternation_check = 1'b0;
+    int          last_group [STREAMS] = '{-1, -1};
+    int          alternation_skip [STREAMS] = '{0, 0};
+    longint      alternations_checked = 0;
 
     // Figures
     bit          throughput_measure = 1'b0;
@@ -906,9 +918,9 @@ module sungari_fxm_tb;
       end
       if (case_active)
         case_line++;
-      pcs_block <= block_bus;
-      pcs_valid <= valid_bus;
-      pcs_slot <= slot_bus;
+      lane_block_next = block_bus;
+      lane_valid_next = valid_bus;
+      lane_slot_next = slot_bus;
     endfunction
 
     function logic ready_value(input int mode, input int percent);
@@ -1127,6 +1139,34 @@ module sungari_fxm_tb;
       expected_total--;
     endfunction
 
+    // Beats still owed by a partition
+    function int beats_waiting(input int p);
+      int total;
+      total = 0;
+      for (int c = 0; c < CLIENT_SPACE; c++)
+        total += expected_beats[p][c].size();
+      return total;
+    endfunction
+
+    // Check that the merge passes priority after every granted beat.
+    // A partition with more than four beats waiting has its next beat at the merge. The first beats
+    // after a release can have been granted while the other partition had none, so they are skipped.
+    function void check_alternation(input int s, input int group);
+      int other;
+      other = group ^ 2;
+      if (alternation_skip[s] > 0) begin
+        alternation_skip[s]--;
+        last_group[s] = group;
+        return;
+      end
+      if (last_group[s] == group && beats_waiting(other) > 4)
+        fail($sformatf("stream %0d gave group %0d two beats in a row while group %0d had %0d beats waiting", s, group,
+                       other, beats_waiting(other)));
+      else if (last_group[s] >= 0)
+        alternations_checked++;
+      last_group[s] = group;
+    endfunction
+
     function void check_case_meta(input meta_t meta);
       meta_t expected;
       lookups_checked++;
@@ -1200,6 +1240,8 @@ module sungari_fxm_tb;
           if ($isunknown(fields[s])) begin
             fail($sformatf("stream %0d beat has unknown bits", s));
           end else begin
+            if (alternation_check)
+              check_alternation(s, int'(group));
             check_beat(s, group, client, seen);
             if (seen.first && !case_checking) begin
               lookup_t lookup;
@@ -1307,6 +1349,10 @@ module sungari_fxm_tb;
     } register_request_t;
 
     register_request_t register_queue [$];
+    logic              request_level = 1'b0;
+    logic              request_write = 1'b0;
+    logic [15:0]       request_address = '0;
+    logic [31:0]       request_data = '0;
     logic [31:0]       register_data = '0;
     int                register_tickets = 0;
     int                register_served = 0;
@@ -1333,10 +1379,10 @@ module sungari_fxm_tb;
         while (register_queue.size() == 0)
           @(posedge reg_clk);
         request = register_queue.pop_front();
-        reg_req <= 1'b1;
-        reg_write <= request.write;
-        reg_addr <= request.address;
-        reg_wdata <= request.value;
+        request_level = 1'b1;
+        request_write = request.write;
+        request_address = request.address;
+        request_data = request.value;
         register_request_cycle = cycle;
 
         // Wait for the acknowledge. These loops end on their condition, not on a break, because
@@ -1352,7 +1398,7 @@ module sungari_fxm_tb;
           fail($sformatf("register %s of %h timed out", request.write ? "write" : "read", request.address));
         register_ack_cycle = cycle;
         register_data = timed_out ? 32'd0 : reg_rdata;
-        reg_req <= 1'b0;
+        request_level = 1'b0;
 
         // Wait for the acknowledge to fall
         waited = 0;
@@ -1616,9 +1662,9 @@ module sungari_fxm_tb;
 
     // Power-on reset of all three domains
     task power_on();
-      rst_n = 1'b0;
-      reg_rst_n = 1'b0;
-      sensor_rst_n = 1'b0;
+      core_reset_level = 1'b0;
+      register_reset_level = 1'b0;
+      sensor_reset_level = 1'b0;
       reset_models();
       set_lanes(LANE_OFF);
       set_ready(READY_HIGH, 100, READY_HIGH, 100);
@@ -1636,11 +1682,11 @@ module sungari_fxm_tb;
       flows.delete();
       wait_cycles(24);
       @(posedge reg_clk);
-      reg_rst_n <= 1'b1;
+      register_reset_level = 1'b1;
       @(posedge sensor_clk);
-      sensor_rst_n <= 1'b1;
+      sensor_reset_level = 1'b1;
       @(posedge clk);
-      rst_n <= 1'b1;
+      core_reset_level = 1'b1;
       note("reset released");
       wait_cycles(300);
     endtask
@@ -1794,6 +1840,25 @@ module sungari_fxm_tb;
                      new_copy ? "B" : "A", lane, switch_closes[p] - closes));
     endtask
 
+    // Read back the registers written so far.
+    // Each partition reads a different quarter of the unwritten copy B to keep the run short.
+    task check_configuration(input int clients);
+      note("reading back regions, calendars and counters");
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int c = 0; c <= clients; c++)
+          register_expect(partition_address(p, REGION + 12'(c)), region_value[p][c], 32'hFFFF_FFFF,
+                          $sformatf("partition %0d REGION[%0d]", p, c));
+        for (int s = 10 * p; s < 10 * p + 10; s++)
+          register_expect(partition_address(p, CAL_B + 12'(s)), {23'd0, calendar_register[p][1][s]}, 32'hFFFF_FFFF,
+                          $sformatf("partition %0d CAL_B[%0d]", p, s));
+        register_expect(partition_address(p, CAL_A + 12'(10 * p + 3)), {23'd0, calendar_register[p][0][10 * p + 3]},
+                        32'hFFFF_FFFF, $sformatf("partition %0d CAL_A[%0d]", p, 10 * p + 3));
+        register_expect(partition_address(p, CAL_CTRL), 32'd0, 32'hFFFF_FFFF, $sformatf("partition %0d CAL_CTRL", p));
+        register_expect(partition_address(p, DROP_COUNT), 32'd0, 32'hFFFF_FFFF, $sformatf("partition %0d DROP_COUNT", p));
+        register_expect(partition_address(p, ERROR_COUNT), 32'd0, 32'hFFFF_FFFF, $sformatf("partition %0d ERROR_COUNT", p));
+      end
+    endtask
+
     // Workload
     task run_workload();
       int  weights [$];
@@ -1814,6 +1879,15 @@ module sungari_fxm_tb;
         for (int c = 0; c < weights.size(); c++)
           region_program(p, c, 5 + 2 * weights[c]);
       end
+
+      // Give the top's sixteen clients without slots an empty region at the top rows
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int c = weights.size(); c < 16; c++) begin
+          region_value[p][c] = {25'd0, 7'(120 + c - weights.size())};
+          register_post(partition_address(p, REGION + 12'(c)), region_value[p][c]);
+        end
+      register_flush();
+      check_configuration(weights.size());
       for (int p = 0; p < PARTITIONS; p++)
         table_add_flow(make_flow(p, (p % 3 == 0) ? 4 : 7, 2'(p % 3 == 0 ? 1 : 3), 16'(16'h1000 + p)), 1'b1);
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -1876,11 +1950,24 @@ module sungari_fxm_tb;
         meta_count[s] = 0;
       end
       throughput_measure = 1'b1;
+      last_group = '{-1, -1};
+      alternation_skip = '{3, 3};
+      alternation_check = 1'b1;
       for (int s = 0; s < STREAMS; s++)
         stream_ready_mode[s] = READY_HIGH;
-      wait_cycles(throughput_window + 40);
+      wait_cycles(throughput_window + 8);
+
+      // Stall the streams at random while both partitions still hold beats
+      note("stalling the streams at random, beats must alternate between partitions");
+      set_ready(READY_RANDOM, 50, READY_HIGH, 100);
+      wait_cycles(40);
       throughput_measure = 1'b0;
       drain(3000);
+      alternation_check = 1'b0;
+      set_ready(READY_HIGH, 100, READY_HIGH, 100);
+      note($sformatf("%0d beats alternated between the partitions of a stream", alternations_checked));
+      if (alternations_checked < 150)
+        fail("too few beats alternated to check the merge priority");
 
       // Isolated packets for latency
       note("measuring lookup latency on isolated packets");
@@ -1929,16 +2016,17 @@ module sungari_fxm_tb;
       for (int c = 0; c < 8; c++)
         region_program(0, c, 16);
 
-      // One slot per client on partition 1
+      // One slot per client on partitions 1 to 3
       for (int s = 0; s < SLOTS; s++)
         slot_plan[s] = (s < client_limit) ? s : -1;
       slot_plan[39] = 31;
-      calendar_program(1, 0);
-      for (int c = 0; c < client_limit; c++)
-        region_program(1, c, 128 / client_limit);
+      for (int p = 1; p < PARTITIONS; p++) begin
+        calendar_program(p, 0);
+        for (int c = 0; c < client_limit; c++)
+          region_program(p, c, 128 / client_limit);
+      end
 
-      lane_mode[0] = LANE_FULL;
-      lane_mode[1] = LANE_FULL;
+      set_lanes(LANE_FULL);
       wait_cycles(30);
 
       // Start every client together, after the one-slot clients' slots
@@ -1951,12 +2039,33 @@ module sungari_fxm_tb;
         push_plain_frame(0, c, 1536);
         push_plain_frame(0, c, 64);
       end
-      for (int c = 0; c < client_limit; c++) begin
-        push_plain_frame(1, c, 256);
-        push_plain_frame(1, c, 256);
-        push_plain_frame(1, c, 64);
-      end
+      for (int p = 1; p < PARTITIONS; p++)
+        for (int c = 0; c < client_limit; c++) begin
+          push_plain_frame(p, c, 256);
+          push_plain_frame(p, c, 256);
+          push_plain_frame(p, c, 64);
+        end
       drain(12000);
+
+      // Shift the queue entry that each bank fills at its bound.
+      // All sixteen bank pointers meet, so every bank takes sixteen words in four cycles and holds 13.
+      // Its last word then lands in the entry being read, which moves by 3 entries per such burst.
+      // Clients 0 and 1 alone put two words a cycle on each bank, which moves that entry by 1.
+      for (int shift = 1; shift <= 2 && client_limit == 16; shift++) begin
+        note($sformatf("moving the bank queue entries by %0d and refilling every bank to its bound", shift));
+        for (int p = 1; p < PARTITIONS; p++) begin
+          push_plain_frame(p, 0, 64);
+          push_plain_frame(p, 1, 64);
+        end
+        drain(2000);
+        start = cycle;
+        while ((next_slot[1] < client_limit || next_slot[1] > 36) && cycle - start < 100)
+          @(posedge clk);
+        for (int p = 1; p < PARTITIONS; p++)
+          for (int c = 0; c < client_limit; c++)
+            push_plain_frame(p, c, 256);
+        drain(4000);
+      end
       for (int p = 0; p < PARTITIONS; p++)
         note($sformatf("partition %0d presented %0d blocks", p, blocks_presented[p]));
       finish_checks();
@@ -2467,7 +2576,7 @@ module sungari_fxm_tb;
       // Core reset alone
       note("core reset in mid-traffic");
       @(posedge clk);
-      rst_n <= 1'b0;
+      core_reset_level = 1'b0;
       reset_models();
       wait_cycles(12);
       read_done = 1'b0;
@@ -2479,7 +2588,7 @@ module sungari_fxm_tb;
       join_none
       wait_cycles(60);
       @(posedge clk);
-      rst_n <= 1'b1;
+      core_reset_level = 1'b1;
       note("core reset released, lanes still running");
       while (!read_done)
         @(posedge clk);
@@ -2495,20 +2604,20 @@ module sungari_fxm_tb;
       note("register port reset with a table clear in flight");
       register_read(TABLE_WRITE, last_command);
       @(posedge reg_clk);
-      reg_req <= 1'b1;
-      reg_write <= 1'b1;
-      reg_addr <= TABLE_CLEAR;
-      reg_wdata <= 32'd1;
+      request_level = 1'b1;
+      request_write = 1'b1;
+      request_address = TABLE_CLEAR;
+      request_data = 32'd1;
       table_change_begin();
       for (int m = 0; m < 3; m++)
         for (int r = 0; r < 256; r++)
           table_now[m][r] = '0;
       repeat (4) @(posedge reg_clk);
-      reg_rst_n <= 1'b0;
-      reg_req <= 1'b0;
+      register_reset_level = 1'b0;
+      request_level = 1'b0;
       reg_ack_forgiven = 1'b1;
       repeat (12) @(posedge reg_clk);
-      reg_rst_n <= 1'b1;
+      register_reset_level = 1'b1;
       reg_ack_forgiven = 1'b0;
       note("register port reset released");
       register_read(TABLE_WRITE, value);
@@ -2533,7 +2642,7 @@ module sungari_fxm_tb;
       if (sensor_alarm !== 1'b1)
         fail("sensor_alarm low with the alarm raised");
       @(posedge sensor_clk);
-      sensor_rst_n <= 1'b0;
+      sensor_reset_level = 1'b0;
       repeat (4) @(posedge sensor_clk);
       expect_sensor(10'h2C5, 1'b1, "SENSOR during the sensor reset");
       thermal_stimulus::reading = 10'h0F3;
@@ -2541,7 +2650,7 @@ module sungari_fxm_tb;
       repeat (40) @(posedge sensor_clk);
       expect_sensor(10'h2C5, 1'b1, "SENSOR late in the sensor reset");
       @(posedge sensor_clk);
-      sensor_rst_n <= 1'b1;
+      sensor_reset_level = 1'b1;
       note("sensor reset released");
       register_read(SENSOR, value);
       if (value !== {1'b1, 14'd0, 1'b1, 6'd0, 10'h2C5} && value !== {1'b1, 14'd0, 1'b0, 6'd0, 10'h0F3})
@@ -2586,23 +2695,23 @@ module sungari_fxm_tb;
       wait_cycles(450);
       expect_sensor(10'h1C3, 1'b1, "SENSOR before the sensor reset");
       @(posedge sensor_clk);
-      sensor_rst_n <= 1'b0;
+      sensor_reset_level = 1'b0;
       thermal_stimulus::reading = 10'h21A;
       repeat (40) @(posedge sensor_clk);
       expect_sensor(10'h1C3, 1'b1, "SENSOR during the sensor reset");
       @(posedge sensor_clk);
-      sensor_rst_n <= 1'b1;
+      sensor_reset_level = 1'b1;
       wait_cycles(450);
       expect_sensor(10'h21A, 1'b1, "SENSOR after the sensor reset");
 
       // Core reset clears the arrival flag
       note("core reset");
       @(posedge clk);
-      rst_n <= 1'b0;
+      core_reset_level = 1'b0;
       reset_models();
       wait_cycles(40);
       @(posedge clk);
-      rst_n <= 1'b1;
+      core_reset_level = 1'b1;
       expect_sensor_fresh("SENSOR after core reset");
       wait_cycles(450);
       expect_sensor(10'h21A, 1'b1, "SENSOR after core reset");
@@ -2651,21 +2760,22 @@ module sungari_fxm_tb;
       end
       model_region_rows[2][4] = 0;
 
-      // Random short frames on partition 3
-      plan_sixteen();
+      // Random short frames on partition 3, two slots in a row for every client
+      for (int s = 0; s < SLOTS; s++)
+        slot_plan[s] = (s < 2 * client_limit) ? s / 2 : -1;
       calendar_program(3, 0);
-      for (int c = 0; c < 8; c++)
-        region_program(3, c, 14);
+      for (int c = 0; c < client_limit; c++)
+        region_program(3, c, 128 / client_limit);
       drops_allowed[3] = 1'b1;
       frame_length_low[3] = 1;
       frame_length_high[3] = 20;
-      start_sources(3, 8, 8, 30);
+      start_sources(3, client_limit, 8, 30);
 
       lane_mode[0] = LANE_FULL;
       lane_mode[1] = LANE_FULL;
       lane_mode[2] = LANE_FULL;
       lane_mode[3] = LANE_RANDOM;
-      lane_percent[3] = 25;
+      lane_percent[3] = 60;
 
       // One-cycle block groups on client 0
       quad = '{start_block(), terminate_block(1, 56'hAA), idle_block(), idle_block(),
@@ -2925,7 +3035,26 @@ module sungari_fxm_tb;
     stream1_ready <= bench.stream_ready_next[1];
     meta0_ready <= bench.meta_ready_next[0];
     meta1_ready <= bench.meta_ready_next[1];
+    pcs_block <= bench.lane_block_next;
+    pcs_valid <= bench.lane_valid_next;
+    pcs_slot <= bench.lane_slot_next;
   end
+
+  // Apply the levels that bench tasks set after a clock edge.
+  // Each goes to its port at the falling edge, so the design samples it at the same rising edge as before.
+  always @(negedge clk)
+    rst_n <= bench.core_reset_level;
+
+  always @(negedge reg_clk) begin
+    reg_rst_n <= bench.register_reset_level;
+    reg_req <= bench.request_level;
+    reg_write <= bench.request_write;
+    reg_addr <= bench.request_address;
+    reg_wdata <= bench.request_data;
+  end
+
+  always @(negedge sensor_clk)
+    sensor_rst_n <= bench.sensor_reset_level;
 
   always @(posedge reg_clk)
     bench.register_port_step();
