@@ -6,7 +6,7 @@ CI_CHECKS = lock,design,bench,mutants
 .PHONY: ci ci-model ci-docs ci-function ci-flow ci-early ci-floorplan
 
 ci: ci-model ci-docs ci-function ci-flow ci-early ci-floorplan
-	@echo "ci: all steps passed"
+	@echo "ci: 6 passed, 0 failed"
 
 # Reference model and generated cases
 ci-model: model-test cases

@@ -1,0 +1,27 @@
+# Block views
+source flow/common.tcl
+set corner $::env(CORNER)
+set source_stage $::env(SOURCE_STAGE)
+read_liberty_views $corner
+read_db $out/$source_stage.odb
+source $platform_dir/setRC.tcl
+file mkdir $out/views
+
+# Read the functional constraints without input drivers
+# write_timing_model would count the driving cell into every arc, which hides hold at the top.
+set handle [open constraints/$design.func.sdc]
+set constraints [read $handle]
+close $handle
+eval [regsub -all -line {^set_driving_cell .*$} $constraints ""]
+
+# Write the timing view of this corner alone
+# With several corners loaded, every view would take the slow clock to output.
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_[string tolower $corner] $out/views/${design}_[string tolower $corner].lib
+puts "abstract: wrote $out/views/${design}_[string tolower $corner].lib from $source_stage"
+
+# Write the physical view once
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+    puts "abstract: wrote $out/views/$design.lef"
+}

@@ -1,0 +1,55 @@
+# Stage setup
+
+set design $::env(DESIGN)
+set out build/$design
+file mkdir $out/reports
+source flow/platform.tcl
+source flow/settings/$design.tcl
+set_thread_count 4
+source $platform_dir/liberty_suppressions.tcl
+
+# Read views of one corner
+proc read_liberty_views {corner} {
+    foreach lib [cell_liberty $::vt_flavors $corner] {
+        read_liberty $lib
+    }
+    foreach macro [concat $::macros $::hard_blocks] {
+        read_liberty [macro_liberty $macro $corner]
+    }
+}
+
+proc read_lef_views {} {
+    read_lef $::tech_lef
+    foreach lef [cell_lefs $::vt_flavors] {
+        read_lef $lef
+    }
+    foreach macro [concat $::macros $::hard_blocks] {
+        read_lef [macro_lef $macro]
+    }
+}
+
+# Read constraints, failing on any name that matches nothing
+proc read_constraints {mode} {
+    set file constraints/$::design.$mode.sdc
+    puts "read_constraints: $file"
+    sta::redirect_string_begin
+    set failed [catch {source $file} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {$failed} {
+        error "read_constraints: $file: $message"
+    }
+    set unmatched [regexp -all -inline -line {^.*(not found|matched no|no .* match).*$} $log]
+    if {[llength $unmatched]} {
+        error "read_constraints: $file names objects that do not exist"
+    }
+}
+
+# Write a report file and echo it
+proc report_to {name command} {
+    set file $::out/reports/$name
+    sta::redirect_file_begin $file
+    uplevel 1 $command
+    sta::redirect_file_end
+    puts [exec cat $file]
+}

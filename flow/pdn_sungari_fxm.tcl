@@ -1,0 +1,95 @@
+# Top power grid
+source flow/common.tcl
+read_db $out/2_floorplan.odb
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the core grid
+# Rails on M1 and M2 reach the M7 straps through via stacks, which leaves M3 to M6 to the signals.
+# The M7 straps cross every partition, memory and the sensor, and are the subsystem's supply pins.
+define_pdn_grid -name core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$strap_pitch / 2 - $m7_strap_width}] \
+    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+
+# Meet the partitions on their M6 straps
+# Space the V6 cuts 78 nm apart, because pdngen's default array breaks the via spacing rule.
+define_pdn_grid -name partitions -macro -cells fxm_partition -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Feed the sensor from the straps above it
+define_pdn_grid -name sensor -macro -cells thermal_sensor -halo {0 0 0 0}
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Reach the memory supply bars on M4
+define_pdn_grid -name memories -macro -cells fakeram_256x128 -halo {0 0 0 0}
+add_pdn_connect -grid memories -layers {M4 M7}
+
+pdngen
+
+# Block signal routing over the sensor and its halo
+# This follows the grid, so that only signals are kept out. M4 keeps a one-track corridor from the
+# halo edge to each west-edge pin, so every sensor net enters as a short straight stub.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "thermal_sensor"} {
+        set sensor $inst
+    }
+}
+set box [$sensor getBBox]
+set halo [expr {round($sensor_halo * $dbu)}]
+set halo_x0 [expr {[$box xMin] - $halo}]
+set halo_y0 [expr {[$box yMin] - $halo}]
+set halo_x1 [expr {[$box xMax] + $halo}]
+set halo_y1 [expr {[$box yMax] + $halo}]
+foreach layer {M1 M2 M3 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $halo_x0 $halo_y0 $halo_x1 $halo_y1
+}
+
+set m4 [$tech findLayer M4]
+set corridors {}
+set pin_end [$box xMin]
+foreach iterm [$sensor getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set pin [$iterm getBBox]
+        set pin_end [expr {max($pin_end, [$pin xMax])}]
+        lappend corridors [list [expr {[$pin yMin] - round(0.04 * $dbu)}] [expr {[$pin yMax] + round(0.04 * $dbu)}]]
+    }
+}
+odb::dbObstruction_create $block $m4 $pin_end $halo_y0 $halo_x1 $halo_y1
+set bottom $halo_y0
+foreach corridor [lsort -integer -index 0 $corridors] {
+    lassign $corridor low high
+    odb::dbObstruction_create $block $m4 $halo_x0 $bottom $pin_end $low
+    set bottom $high
+}
+odb::dbObstruction_create $block $m4 $halo_x0 $bottom $pin_end $halo_y1
+puts "pdn: signal routing blocked over the sensor halo, [llength $corridors] pin corridors on M4"
+
+# Check every supply pin
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+            incr open
+        }
+    }
+}
+if {$open} {
+    error "pdn: $open supply pins unconnected"
+}
+
+write_db $out/3_pdn.odb

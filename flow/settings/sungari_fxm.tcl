@@ -1,0 +1,33 @@
+# Top settings
+
+# Synthesis
+set vt_flavors {LVT RVT SLVT}
+set macros {fakeram_256x128 thermal_sensor}
+set hard_blocks {fxm_partition}
+set abc_target_ps 888
+
+# Floorplan
+# The die is 1.5 times as tall as wide. Its width follows the partitions and the channel between them,
+# and the band across the middle takes the height that remains.
+set die_aspect 1.5
+set core_margin 1.08
+set partition_channel 12.0
+set partition_margin_x 2.16
+set partition_margin_y 4.32
+set sram_gap 10.0
+set sram_edge 4.32
+set sensor_halo 5.0
+set pin_pitch_tracks 2
+
+# Power grid
+set strap_pitch 9.6
+set m7_strap_width 0.544
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set setup_margin 0
+# Outputs that the functional SDC cuts by a false path
+set cut_outputs {scan_out*}
+set max_utilization 0.90
