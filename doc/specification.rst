@@ -15,8 +15,9 @@ rules that the data path follows, and the derivation of its sizes, budgets and
 margins. Figures marked *(estimate)* rest on estimates and are replaced by the
 run named beside them. Measured figures carry the name of their run in the run
 records under ``runs/``. The partition placement runs are P1, P2 (after an RTL
-update) and P3 (after the descriptor change, on the current RTL), S1 is a
-synthesis at ``CLIENTS`` = 12, and T1 is the top placement run.
+update), P3 (after the descriptor change) and P4 (the same RTL placed against
+the budgets below), S1 is a synthesis at ``CLIENTS`` = 12, and T1 and T2 are
+the top placement runs on the views of P2 and P4.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -817,10 +818,10 @@ band. A horizontal band across the middle holds the top's logic and macros, and
 the sensor sits at the center of the die. The die must be 1.5 times as tall as
 wide. Its width is two partitions, a 12 um channel between them and a 2.16 um
 strip on the west and east edges, rounded up to the site grid:
-2 x 159.408 + 12 + 2 x 2.16 = 335.136 um, which becomes 335.232 um. The height
+2 x 157.248 + 12 + 2 x 2.16 = 330.816 um, which becomes 330.912 um. The height
 is 1.5 times that to within 0.1%, chosen so that the sensor's M4 pins fall on
 tracks. The band takes what remains after the two partition rows and a 4.32 um
-strip on the north and south edges, 502.816 - 2 x 159.840 - 2 x 4.32 = 174.5 um.
+strip on the north and south edges, 496.384 - 2 x 157.680 - 2 x 4.32 = 172.4 um.
 It must be at least 106 um tall, so that the 84 um upright table SRAMs leave
 room above and below them and around the sensor, and the square partitions
 leave it well above that floor.
@@ -833,23 +834,23 @@ leave it well above that floor.
      - Size
      - Run
    * - Partition
-     - 159.408 x 159.840 um (55.8%)
-     - P3
+     - 157.248 x 157.680 um (55.9%)
+     - P3, P4
    * - Die
-     - 335.232 x 502.816 um (height / width = 1.4999)
-     - T1
+     - 330.912 x 496.384 um (height / width = 1.5000)
+     - T2
    * - Band
-     - 174.5 um
-     - T1
+     - 172.4 um
+     - T2
    * - Channel between partitions
      - 12.000 um
-     - T1
+     - T2
    * - Edge strips
      - 2.16 um west and east, 4.32 um north and south
-     - T1
+     - T2
    * - Sensor, lower left corner
-     - (157.616, 243.408) um, centered on the die
-     - T1
+     - (155.456, 240.192) um, centered on the die
+     - T2
 
 Placement
 ---------

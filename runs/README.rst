@@ -1,0 +1,113 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures at
+placement are static timing at the SS corner (0.63 V, 100 C) with ideal clocks
+and estimated wire parasitics, from the placement stage's own report. Hold,
+routing overflow and DRC are judged only once a clock tree and routing exist,
+so those columns read "not run" until then.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 14 12 12 9 9 8 8 8 12 10
+
+   * - Run
+     - Level and change
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - P1
+     - ``fxm_partition``, first complete RTL
+     - before 5965fad
+     - placement
+     - 0 (worst +51.6)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,440
+     - 72,308
+   * - S1
+     - ``fxm_partition`` with ``CLIENTS = 12``
+     - 5965fad
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12,600 (with banks)
+     - 79,222
+   * - A1
+     - ``fxm_partition``, logic mapped for area
+     - 5965fad
+     - placement
+     - -1,664.6
+     - -54,102.7
+     - not run
+     - not run
+     - not run
+     - 11,590
+     - 72,879
+   * - P2
+     - ``fxm_partition``, RTL update
+     - 5965fad
+     - placement
+     - 0 (worst +107.5)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,470
+     - 74,458
+   * - T1
+     - ``sungari_fxm`` on the views of P2
+     - 5965fad
+     - placement
+     - 0 (worst +1.2)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,308
+     - 23,856
+   * - P3
+     - ``fxm_partition``, 8-bit row descriptor
+     - 3bbba3f
+     - placement
+     - 0 (worst +110.6)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,137
+     - 72,755
+   * - P4
+     - ``fxm_partition`` against the specification's port budgets
+     - 3bbba3f
+     - placement
+     - 0 (worst +3.2)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,176
+     - 73,116
+   * - T2
+     - ``sungari_fxm`` on the views of P4
+     - 3bbba3f
+     - placement
+     - 0 (worst +65.8)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,260
+     - 23,532
