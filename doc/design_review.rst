@@ -9,9 +9,9 @@ now in the specification or the reason for none, and the run that covers it.
 Bench runs are named by their ``+test`` argument, and all twelve pass on the
 current RTL (``workload``, ``spread``, ``frames``, ``switch``,
 ``backpressure``, ``errors``, ``overload``, ``table``, ``resets``, ``sensor``,
-``cases`` and ``short``). Flow runs are named as in the run records: P3 is the
-partition placement run on the current RTL, S1 the synthesis at ``CLIENTS`` =
-12 and T1 the top placement run.
+``cases`` and ``short``). Flow runs are named as in the run records: P3 and
+P4 are the partition placement runs on the current RTL, S1 the synthesis at
+``CLIENTS`` = 12, and T1 and T2 the top placement runs.
 
 .. list-table::
    :header-rows: 1
