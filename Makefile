@@ -18,6 +18,12 @@ synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 pdn-%: build/%/3_pdn.odb ;
 place-%: build/%/4_place.odb ;
+cts-%: build/%/5_cts.odb ;
+grt-%: build/%/6_grt.odb ;
+route-%: build/%/6_route.odb ;
+eco-%: build/%/7_final.odb ;
+final-%: build/%/7_final.gds build/%/7_final.v ;
+handoff-%: build/%/7_final.gds build/%/7_final.v build/%/7_final.spef build/%/7_final.sdc views-% ;
 
 clean-%:
 	rm -rf build/$*
@@ -40,16 +46,44 @@ build/%/3_pdn.stamp: build/%/2_floorplan.odb FORCE
 	@$(STAMP) $@ flow/pdn_$*.tcl flow/common.tcl flow/settings/$*.tcl build/$*/2_floorplan.odb
 
 build/%/4_place.stamp: build/%/3_pdn.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/common.tcl flow/settings/$*.tcl constraints/$*.func.sdc \
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings/$*.tcl constraints/$*.func.sdc \
 		scripts/layout_image.py build/$*/3_pdn.odb $(BLOCK_VIEWS_$*)
+
+ROUTE_SETTINGS = flow/common.tcl flow/settings/$*.tcl flow/settings/$*.route.tcl
+
+build/%/5_cts.stamp: build/%/4_place.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/4_place.odb $(BLOCK_VIEWS_$*)
+
+build/%/6_grt.stamp: build/%/5_cts.odb FORCE
+	@$(STAMP) $@ flow/global_route.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/5_cts.odb $(BLOCK_VIEWS_$*)
+
+build/%/6_route.stamp: build/%/6_grt.odb FORCE
+	@$(STAMP) $@ flow/detail_route.tcl $(ROUTE_SETTINGS) build/$*/6_grt.odb
+
+build/%/7_final.stamp: build/%/6_route.odb build/%/6_route.spef FORCE
+	@$(STAMP) $@ flow/eco.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/6_route.odb build/$*/6_route.spef $(BLOCK_VIEWS_$*)
+
+build/%/7_outputs.stamp: build/%/7_final.odb FORCE
+	@$(STAMP) $@ flow/final.tcl scripts/stream_gds.sh constraints/$*.func.sdc build/$*/7_final.odb
+
+# Top views for the level above
+TOP_VIEWS = build/sungari_fxm/views/sungari_fxm.lef $(foreach corner,ss tt ff,build/sungari_fxm/views/sungari_fxm_$(corner).lib)
+views-sungari_fxm: $(TOP_VIEWS) ;
+
+$(TOP_VIEWS) &: build/sungari_fxm/7_final.spef
+	for corner in SS TT FF; do \
+		DESIGN=sungari_fxm CORNER=$$corner SOURCE_STAGE=7_final \
+			$(OPENROAD) -log build/sungari_fxm/logs/views_$$corner.log flow/abstract.tcl || exit 1; \
+	done
 
 # Sensor views for the top
 MACRO_VIEWS_sungari_fxm = $(wildcard views/*.lef views/*.lib)
 
 # Partition views for the top
 # The top takes the partition's abstract and one timing view per corner, each written in a session
-# of its own. They come from placement until the partition is routed.
-VIEW_STAGE = 4_place
+# of its own, from the routed partition and its parasitics. VIEW_STAGE=4_place gives estimates from
+# placement, for a quick look at the top.
+VIEW_STAGE ?= 7_final
 BLOCK_VIEWS_sungari_fxm = build/fxm_partition/views/fxm_partition.lef \
 	$(foreach corner,ss tt ff,build/fxm_partition/views/fxm_partition_$(corner).lib)
 build/sungari_fxm/2_floorplan.stamp: $(BLOCK_VIEWS_sungari_fxm)
@@ -57,8 +91,12 @@ build/sungari_fxm/4_place.stamp: $(BLOCK_VIEWS_sungari_fxm)
 
 views-fxm_partition: $(BLOCK_VIEWS_sungari_fxm) ;
 
-build/fxm_partition/views.stamp: build/fxm_partition/$(VIEW_STAGE).odb FORCE
-	@$(STAMP) $@ flow/abstract.tcl flow/common.tcl constraints/fxm_partition.func.sdc build/fxm_partition/$(VIEW_STAGE).odb
+ifeq ($(VIEW_STAGE),7_final)
+VIEW_PARASITICS = build/fxm_partition/7_final.spef
+endif
+build/fxm_partition/views.stamp: build/fxm_partition/$(VIEW_STAGE).odb $(VIEW_PARASITICS) FORCE
+	@$(STAMP) $@ flow/abstract.tcl flow/common.tcl constraints/fxm_partition.func.sdc build/fxm_partition/$(VIEW_STAGE).odb \
+		$(VIEW_PARASITICS)
 
 $(BLOCK_VIEWS_sungari_fxm) &: build/fxm_partition/views.stamp
 	for corner in SS TT FF; do \
@@ -83,7 +121,41 @@ build/%/3_pdn.odb: build/%/3_pdn.stamp
 build/%/4_place.odb: build/%/4_place.stamp
 	DESIGN=$* $(OPENROAD) -log build/$*/logs/4_place.log flow/place.tcl
 
+# Clock tree and repair
+build/%/5_cts.odb: build/%/5_cts.stamp
+	DESIGN=$* $(OPENROAD) -log build/$*/logs/5_cts.log flow/cts.tcl
+
+# Global route and repair
+build/%/6_grt.odb: build/%/6_grt.stamp
+	DESIGN=$* $(OPENROAD) -log build/$*/logs/6_grt.log flow/global_route.tcl
+
+# Detailed route and fill
+build/%/6_route.odb: build/%/6_route.stamp
+	DESIGN=$* $(OPENROAD) -log build/$*/logs/6_route.log flow/detail_route.tcl
+
+build/%/6_route.spef: build/%/6_route.odb flow/extract.tcl
+	DESIGN=$* STAGE=6_route $(OPENROAD) -log build/$*/logs/6_extract.log flow/extract.tcl
+
+# Timing ECO on the extracted route
+build/%/7_final.odb: build/%/7_final.stamp
+	DESIGN=$* $(OPENROAD) -log build/$*/logs/7_eco.log flow/eco.tcl
+
+# Netlist, parasitics and GDS
+build/%/7_final.v build/%/7_final.spef build/%/7_final.sdc build/%/7_final.gds &: build/%/7_outputs.stamp
+	DESIGN=$* $(OPENROAD) -log build/$*/logs/7_final.log flow/final.tcl
+	scripts/stream_gds.sh $* build/$*/7_final.def build/$*/7_final.gds $(GDS_VIEWS_$*)
+
+# Layout views of each level
+CELL_VIEWS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_VIEWS_fxm_partition = $(CELL_VIEWS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+GDS_VIEWS_sungari_fxm = $(CELL_VIEWS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef views/thermal_sensor.lef \
+	build/fxm_partition/views/fxm_partition.lef build/fxm_partition/7_final.gds
+build/sungari_fxm/7_outputs.stamp: build/fxm_partition/7_final.gds
+
 # Bench, model and continuous integration
 include tb/bench.mk
 include model/model.mk
 include scripts/ci.mk
+include scripts/xcheck.mk

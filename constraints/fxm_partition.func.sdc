@@ -56,6 +56,7 @@ set_input_delay {*}$core -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_
 set_output_delay {*}$core -max 400 [get_ports {cfg_ready cfg_rvalid cfg_rdata[*]}]
 set_output_delay {*}$core -min 0 [get_ports {cfg_ready cfg_rvalid cfg_rdata[*]}]
 
-# Scan outputs
-# Cut the chain outputs, because scan_en is held at 0 and they only carry shift data.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan outputs (band edge)
+# The chain ends carry functional data while scan_en is low. They take the beats' budget.
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -13,6 +13,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
+# Constant partition output
+# At 16 clients the partition drives beat_client[4] from a tie cell, so its timing view has no arc
+# for that pin. The constant is stated here, which is what flat timing sees, so that the merge
+# registers behind it are not left unconstrained.
+set_case_analysis 0 [get_pins {u_partition*/beat_client[4]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -73,6 +79,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks clk]
 
-# Scan outputs
-# Cut the chain outputs, because scan_en is held at 0 and they only carry shift data.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan outputs (north edge)
+# The chain ends carry functional data while scan_en is low. They take the streams' budget.
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

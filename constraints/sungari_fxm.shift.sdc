@@ -12,6 +12,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Constant partition output
+# At 16 clients the partition drives beat_client[4] from a tie cell, so its timing view has no arc
+# for that pin. The constant is stated here, which is what flat timing sees, so that the merge
+# registers behind it are not left unconstrained.
+set_case_analysis 0 [get_pins {u_partition*/beat_client[4]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -7,6 +7,18 @@ read_db $out/$source_stage.odb
 source $platform_dir/setRC.tcl
 file mkdir $out/views
 
+# Read parasitics ahead of the constraints, whose port budgets follow the clock arrival
+if {[file exists $out/$source_stage.spef]} {
+    read_spef $out/$source_stage.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# Time the clock as built once the tree exists
+if {$source_stage ne "4_place"} {
+    set ::clock_tree_built 1
+}
+
 # Read the functional constraints without input drivers
 # write_timing_model would count the driving cell into every arc, which hides hold at the top.
 set handle [open constraints/$design.func.sdc]
@@ -16,7 +28,9 @@ eval [regsub -all -line {^set_driving_cell .*$} $constraints ""]
 
 # Write the timing view of this corner alone
 # With several corners loaded, every view would take the slow clock to output.
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name ${design}_[string tolower $corner] $out/views/${design}_[string tolower $corner].lib
 puts "abstract: wrote $out/views/${design}_[string tolower $corner].lib from $source_stage"
 

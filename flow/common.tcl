@@ -5,6 +5,9 @@ set out build/$design
 file mkdir $out/reports
 source flow/platform.tcl
 source flow/settings/$design.tcl
+if {[file exists flow/settings/$design.route.tcl]} {
+    source flow/settings/$design.route.tcl
+}
 set_thread_count 4
 source $platform_dir/liberty_suppressions.tcl
 
@@ -52,4 +55,33 @@ proc report_to {name command} {
     uplevel 1 $command
     sta::redirect_file_end
     puts [exec cat $file]
+}
+
+# Read views of several corners
+# Each corner takes the lowercase name of its Liberty corner, and the first one leads.
+proc read_corner_views {corners} {
+    define_corners {*}[string tolower $corners]
+    foreach corner $corners {
+        set name [string tolower $corner]
+        foreach lib [cell_liberty $::vt_flavors $corner] {
+            read_liberty -corner $name $lib
+        }
+        foreach macro [concat $::macros $::hard_blocks] {
+            read_liberty -corner $name [macro_liberty $macro $corner]
+        }
+    }
+}
+
+# Bar the cells that synthesis barred
+proc bar_cells {} {
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+}
+
+# Report the worst endpoints of each corner
+proc report_corners {corners} {
+    foreach corner [string tolower $corners] {
+        puts "corner $corner"
+        report_checks -path_delay max -scenes $corner -group_path_count 1 -format end -digits 1
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1
+    }
 }

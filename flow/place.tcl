@@ -18,12 +18,18 @@ group_path -name register -from [all_registers] -to [all_registers]
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Repair slew, capacitance and fanout
-# Free the scan controls meanwhile, because the resizer leaves nets under case analysis unbuffered.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
+# Buffer the ports and repair slew, capacitance and fanout
+# Free the scan controls and inputs meanwhile, because the resizer leaves nets under case analysis
+# unbuffered.
+set scan_controls [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis $scan_controls
+buffer_ports
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
 
 # Repair setup
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]

@@ -3,10 +3,10 @@
 SIGNOFF_CI = build/signoff
 CI_CHECKS = lock,design,bench,mutants
 
-.PHONY: ci ci-model ci-docs ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-docs ci-function ci-reset ci-flow ci-early ci-floorplan
 
-ci: ci-model ci-docs ci-function ci-flow ci-early ci-floorplan
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-model ci-docs ci-function ci-reset ci-flow ci-early ci-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 # Reference model and generated cases
 ci-model: model-test cases
@@ -23,8 +23,13 @@ ci-function:
 	signoff run signoff/fxm_partition.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/ci_fxm_partition
 	signoff run signoff/sungari_fxm.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/ci_sungari_fxm
 
+# Control outputs known after reset, and the check's own fault
+ci-reset: xcheck xcheck-fault
+
 # Partition flow through placement, with its own checks, and the top's netlist
-ci-flow: place-fxm_partition views-fxm_partition synth-sungari_fxm pdn-sungari_fxm
+# The top takes the partition's views from placement here, which keeps CI short.
+ci-flow:
+	$(MAKE) VIEW_STAGE=4_place place-fxm_partition views-fxm_partition synth-sungari_fxm pdn-sungari_fxm
 
 # Constraints and taps before routing
 ci-early: ci-flow

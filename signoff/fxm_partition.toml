@@ -49,6 +49,11 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.45]

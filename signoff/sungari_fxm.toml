@@ -35,6 +35,12 @@ lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["models/thermal_sensor.sv"]
 
+# Scan chain ends in the functional mode
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

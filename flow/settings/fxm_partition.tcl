@@ -31,3 +31,7 @@ set setup_margin 0
 # Outputs that the functional SDC cuts by a false path
 set cut_outputs {scan_out*}
 set max_utilization 0.70
+
+# Scan chains
+# Each clock lists the scan port indices of its chains.
+set scan_ports {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}

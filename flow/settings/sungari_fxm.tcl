@@ -31,3 +31,7 @@ set setup_margin 0
 # Outputs that the functional SDC cuts by a false path
 set cut_outputs {scan_out*}
 set max_utilization 0.90
+
+# Scan chains
+# Each clock lists the scan port indices of its chains. Indices 0 to 63 belong to the partitions.
+set scan_ports {clk {64 65 66 67 68 69 70 71 72 73} reg_clk {74} sensor_clk {75}}

@@ -1,0 +1,162 @@
+# Scan stitch by location
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trace a clock pin back to its port
+# Buffers, inverters and clock gates are passed through. A register whose clock comes from
+# anything else belongs to no domain and stops the stitch.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next NULL
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set next [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set next [[$inst findITerm A] getNet]
+            } else {
+                error "scan_stitch: clock of [[$iterm getInst] getName] comes from $master"
+            }
+        }
+        set net $next
+    }
+    error "scan_stitch: clock of [[$iterm getInst] getName] reaches no port"
+}
+
+# Collect scan flops by domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_source [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    dict lappend domains $domain [list [$inst getName] $x $y]
+}
+
+# Order each domain in a serpentine and cut it into chains
+# Bins of two rows' height run alternately left to right and right to left, and each chain takes
+# one contiguous piece, so that every chain stays in one horizontal band.
+set bin_height [expr {round(2.16 * $dbu)}]
+set report [open $out/reports/scan_chains.txt w]
+set stitched 0
+dict for {domain flops} $domains {
+    if {![dict exists $scan_ports $domain]} {
+        error "scan_stitch: no scan ports for clock domain $domain ([llength $flops] flops)"
+    }
+    set ports [dict get $scan_ports $domain]
+    set ordered {}
+    foreach flop $flops {
+        lassign $flop name x y
+        set bin [expr {$y / $bin_height}]
+        set key [expr {$bin % 2 ? -$x : $x}]
+        lappend ordered [list $bin $key $name]
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+    set count [llength $ordered]
+    set chains [llength $ports]
+    if {$count > 1000 * $chains} {
+        error "scan_stitch: $count flops on $domain exceed $chains chains of 1000"
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set names {}
+        foreach item [lrange $ordered $first $last] {
+            lappend names [lindex $item 2]
+        }
+
+        # Keep a synchronizer's first stage off the end of a chain
+        set end [expr {[llength $names] - 1}]
+        while {$end > 0 && [string match *first_stage* [lindex $names $end]]} {
+            incr end -1
+        }
+        if {$end == 0} {
+            error "scan_stitch: chain $chain of $domain holds only synchronizer first stages"
+        }
+        set names [concat [lrange $names 0 [expr {$end - 1}]] [lrange $names [expr {$end + 1}] end] [list [lindex $names $end]]]
+
+        set index [lindex $ports $chain]
+        set in_port [$block findBTerm "scan_in\[$index\]"]
+        set out_port [$block findBTerm "scan_out\[$index\]"]
+        if {$in_port eq "NULL" || $out_port eq "NULL"} {
+            error "scan_stitch: scan_in or scan_out \[$index\] missing"
+        }
+
+        # Feed the first flop from the scan input port
+        set source [$in_port getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_in\[$index\]"]
+            $in_port connect $source
+        }
+
+        # Link each flop's inverted output to the next flop's scan input
+        foreach name $names {
+            set inst [$block findInst $name]
+            set scan_in [$inst findITerm SI]
+            $scan_in disconnect
+            $scan_in connect $source
+            set output [$inst findITerm QN]
+            set source [$output getNet]
+            if {$source eq "NULL"} {
+                set source [odb::dbNet_create $block scan_link_${index}_[incr stitched]]
+                $output connect $source
+            }
+        }
+
+        # Free the scan output port from its tie cell and drive it from the last flop
+        set old [$out_port getNet]
+        if {$old ne "NULL"} {
+            $out_port disconnect
+            set loads [$old getITerms]
+            if {[llength [$old getBTerms]] == 0 && [llength $loads] == 1} {
+                set tie [[lindex $loads 0] getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                odb::dbNet_destroy $old
+            }
+        }
+        $out_port connect $source
+
+        puts $report "chain $index clock $domain in scan_in\[$index\] out scan_out\[$index\] length [llength $names]"
+        foreach name $names {
+            puts $report "  [string map {\\ {}} $name]"
+        }
+        puts "scan_stitch: chain $index on $domain, [llength $names] flops"
+    }
+}
+close $report
+
+# Remove the tie cells that held the scan inputs
+set removed 0
+foreach inst [$block getInsts] {
+    if {[string match scan_tie_* [$inst getName]]} {
+        set net [[$inst findITerm L] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+foreach net [$block getNets] {
+    if {[string match scan_tie_* [$net getName]] && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan_stitch: [dict size $domains] domains stitched, $removed scan tie cells removed"
