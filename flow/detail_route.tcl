@@ -1,0 +1,35 @@
+# Detailed route and fill
+source flow/common.tcl
+read_lef_views
+read_db $out/6_grt.odb
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# Route in detail on the global routes that the database holds
+if {![grt::have_routes]} {
+    error "detail_route: $out/6_grt.odb holds no global routes"
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $out/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows
+set fill_flavor [vt_tag [lindex $vt_flavors 0]]
+filler_placement [list FILLER_ASAP7_75t_$fill_flavor FILLERxp5_ASAP7_75t_$fill_flavor]
+global_connect
+check_placement -verbose
+
+# Write the database before extraction, which drops the router's patches
+write_db $out/6_route.odb
+write_def $out/6_route.def
+puts "detail_route: wrote $out/6_route.odb"
+
+# Count the router's markers
+# Markers are left for the ECO stage to route again and for sign-off to judge.
+set markers 0
+if {[file exists $out/reports/6_route_drc.rpt]} {
+    set handle [open $out/reports/6_route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "detail_route: $markers router markers"

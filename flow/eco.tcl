@@ -1,0 +1,87 @@
+# Timing ECO on the routed database
+source flow/common.tcl
+read_corner_views {SS FF}
+read_db $out/6_route.odb
+read_spef $out/6_route.spef
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+bar_cells
+set block [ord::get_db_block]
+
+report_to 7_eco_before.txt {
+    report_corners {SS FF}
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on the extracted wires
+# The scan controls are freed for hold, as in the earlier repairs.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+set scan_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $scan_controls
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+set_case_analysis 0 $scan_controls
+detailed_placement
+
+# Strip the wires of every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets and fill again
+# Skip the router when the repair changed nothing, since a full pass takes minutes.
+set_thread_count $route_threads
+lassign [split $signal_layers -] bottom_layer top_layer
+if {[dict size $touched] > 0} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} elseif {[file exists $out/reports/6_route_drc.rpt]} {
+    file copy -force $out/reports/6_route_drc.rpt $out/reports/7_eco_drc.rpt
+}
+set fill_flavor [vt_tag [lindex $vt_flavors 0]]
+filler_placement [list FILLER_ASAP7_75t_$fill_flavor FILLERxp5_ASAP7_75t_$fill_flavor]
+global_connect
+check_placement -verbose
+
+write_db $out/7_final.odb
+write_def $out/7_final.def
+puts "eco: wrote $out/7_final.odb"
+
+# Count the router's markers
+# Markers are left for the ECO stage to route again and for sign-off to judge.
+set markers 0
+if {[file exists $out/reports/7_eco_drc.rpt]} {
+    set handle [open $out/reports/7_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+puts "eco: $markers router markers"

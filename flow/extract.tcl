@@ -1,0 +1,9 @@
+# Parasitic extraction
+# Extraction runs in a session of its own, because it drops the router's patches from the database
+# that it reads.
+source flow/common.tcl
+set stage $::env(STAGE)
+read_db $out/$stage.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$stage.spef
+puts "extract: wrote $out/$stage.spef"

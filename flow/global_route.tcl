@@ -1,0 +1,48 @@
+# Global route and repair
+source flow/common.tcl
+read_corner_views {SS FF}
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+bar_cells
+
+# Route globally
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -guide_file $out/6_grt.guide -congestion_iterations 50 \
+    -congestion_report_file $out/reports/6_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_to 6_grt_before_repair.txt {
+    report_corners {SS FF}
+}
+
+# Repair on the routed estimate
+# The scan controls are freed again for hold, as after the clock tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+set scan_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $scan_controls
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+set_case_analysis 0 $scan_controls
+detailed_placement
+global_route -end_incremental -guide_file $out/6_grt.guide \
+    -congestion_report_file $out/reports/6_grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# Report timing at SS and FF
+report_to 6_grt_timing.txt {
+    report_corners {SS FF}
+    report_tns
+    report_wns
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+write_db $out/6_grt.odb
+puts "global_route: wrote $out/6_grt.odb"

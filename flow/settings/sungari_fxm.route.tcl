@@ -1,0 +1,19 @@
+# Top settings after placement
+
+# Clock tree
+# The core clock root stands just south of the sensor's halo, at the die centre, and the tree grows
+# from there to the four partition clock pins and the band's registers. The builder balances each
+# partition pin by the insertion delay in its timing view.
+set clock_root_anchor u_thermal_sensor
+set clock_root_offset [expr {$sensor_halo + 2.0}]
+set cts_arguments {-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+    -sink_clustering_enable -repair_clock_nets}
+
+# Hold margin in ps, above the clock's own hold uncertainty
+set hold_margin 8
+
+# Global route
+set layer_adjustment 0.25
+
+# Detailed route
+set route_threads 8
