@@ -57,7 +57,7 @@ puts "cts: [llength $sram_pins] SRAM clock pins detached"
 # Build the tree
 clock_tree_synthesis {*}$cts_arguments
 
-# Hang each SRAM clock pin on the nearest leaf buffer of its clock
+# Hang each SRAM clock pin on the nearest ungated leaf buffer of its clock
 proc leaf_buffers {root} {
     set leaves {}
     set pending [list $root]
@@ -79,7 +79,7 @@ proc leaf_buffers {root} {
                 if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
                     dict set leaves [[$driver getInst] getName] $driver
                 }
-            } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
