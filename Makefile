@@ -159,3 +159,4 @@ include tb/bench.mk
 include model/model.mk
 include scripts/ci.mk
 include scripts/xcheck.mk
+include scripts/scan_shift.mk

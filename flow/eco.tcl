@@ -22,9 +22,63 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Remove cells that drive nothing
+# Synthesis drives each scan output from a tie cell through a buffer. The stitch moves the port to
+# the chain's last flop and leaves that pair without a load, on a net that still bears the port's
+# name, so the written netlist would show a second driver on the port.
+remove_fillers
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                set used 1
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    set used 1
+                }
+            }
+        }
+        if {$outputs == 0 || $used} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        puts "eco: removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+        odb::dbInst_destroy $inst
+        foreach net [lsort -unique $nets] {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+        set changed 1
+    }
+}
+puts "eco: $removed cells without a load removed"
+
 # Repair on the extracted wires
 # The scan controls are freed for hold, as in the earlier repairs.
-remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
