@@ -975,38 +975,42 @@ by location after it.
      - Domain
      - Chains
      - Top ports
-     - Flops
+     - Flops a chain (P5, T4)
      - Capacity
    * - ``fxm_partition`` *p*
      - ``clk``
      - 16
      - ``scan_in/out[16p +: 16]``
-     - 14,999 (P3), about 940 a chain
+     - 937 or 938 (14,999 in all)
      - 16,000
    * - ``sungari_fxm``
      - ``clk``
      - 10
      - ``scan_in/out[73:64]``
-     - About 7,220
+     - 721 or 722 (7,215 in all)
      - 10,000
    * - ``sungari_fxm``
      - ``reg_clk``
      - 1
      - ``scan_in/out[74]``
-     - About 90 *(estimate)*
+     - 91
      - 1,000
    * - ``sungari_fxm``
      - ``sensor_clk``
      - 1
      - ``scan_in/out[75]``
-     - About 30 *(estimate)*
+     - 30
      - 1,000
 
-T1 counts 7,336 flops in the top over its three domains, and the ``clk``
-figure is that count less the estimates of the other two. The partition sits at
-94% of its capacity and the top's ``clk`` chains at 72%. The row tracker's
-descriptors are 8 bits wide (Reader), and the bank queues are the largest group
-of partition flops (8 x 13 words of 71 bits, 7,480 with pointers).
+The stitch orders each domain's flops along a serpentine of 2.16 um bands
+across the core and cuts it into the domain's chains, so each chain covers one
+horizontal strip. Because ``SDFHx1`` has only an inverted output, each stage
+inverts, and a chain of *L* flops returns its input after *L* shift clocks,
+inverted when *L* is odd. The chain file ``reports/scan_chains.txt`` of each
+level lists the flops in shift order, and the scan shift simulation checks
+every chain against it. The partition sits at 94% of its capacity and the
+top's ``clk`` chains at 72%.
+
 
 Verification
 ============

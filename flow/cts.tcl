@@ -91,11 +91,26 @@ proc leaf_buffers {root} {
     return [dict values $leaves]
 }
 
+# Group the detached pins by SRAM
+set srams [dict create]
 foreach pair $sram_pins {
     lassign $pair iterm old_net
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend srams [[$iterm getInst] getName] $pair
+}
+
+# Give each SRAM a clock buffer beside the nearest ungated leaf buffer
+# The new buffer takes the leaf's input, so the SRAM sees the same number of stages as the flops
+# without loading the leaf itself.
+set count 0
+dict for {name pairs} $srams {
+    lassign [lindex $pairs 0] first old_net
+    set x 0
+    set y 0
+    foreach pair $pairs {
+        set box [[lindex $pair 0] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pairs]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pairs]}]
+    }
     set best ""
     set best_distance 0
     foreach driver [leaf_buffers $old_net] {
@@ -107,19 +122,130 @@ foreach pair $sram_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf buffer found for [[$iterm getInst] getName]"
+        error "cts: no leaf buffer found for $name"
     }
-    $iterm connect [$best getNet]
-    puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [[$best getInst] getName] [expr {double($best_distance) / $dbu}]]
+    set source [[[$best getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] sram_clock_$count]
+    set net [odb::dbNet_create $block sram_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lassign [[$best getInst] getLocation] bx by
+    $buffer setLocation [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach pair $pairs {
+        [lindex $pair 0] connect $net
+    }
+    puts [format "cts: %s on sram_clock_%d beside %s, %.1f um away" $name $count [[$best getInst] getName] \
+        [expr {double($best_distance) / $dbu}]]
+    incr count
 }
 
 # Legalize the tree
 detailed_placement
 
+# Bring small gated branches to the mean arrival
+# The tree builder clocks clock gates with the macros, ahead of the register tree, so the flops
+# behind a gate can arrive well ahead of the others. Buffers ahead of such a gate's clock pin take
+# the difference back, which also gives its enable that time.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set corner [expr {[dict exists $corners ss] ? "ss" : [lindex [dict keys $corners] 0]}]
+    dict set arrival [get_full_name [$pin instance]] [expr {1e12 * [dict get $corners $corner]}]
+}
+
+# Aim at the mean of the flops that no clock gate drives
+set ungated {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set name [string map {\\ {}} [$sink getName]]
+        if {[string match SDFH* [[$sink getMaster] getName]] && [dict exists $arrival $name]} {
+            lappend ungated [dict get $arrival $name]
+        } elseif {[regexp {^BUF} [[$sink getMaster] getName]]} {
+            foreach output [$sink getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+if {![llength $ungated]} {
+    error "cts: no flop hangs on the clock tree without a clock gate"
+}
+set mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+set delayed 0
+set stages 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set times {}
+    set pending [list $gated]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            set name [string map {\\ {}} [$sink getName]]
+            if {[dict exists $arrival $name]} {
+                lappend times [dict get $arrival $name]
+            } elseif {[regexp {^BUF} [[$sink getMaster] getName]]} {
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $times]} {
+        continue
+    }
+    set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {int($early / $gate_stage_ps)}]
+    if {$count < 1} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set clock_pin [$inst findITerm CLK]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set source [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] gate_delay_$stages]
+        set net [odb::dbNet_create $block gate_delay_$stages]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr stages
+    }
+    incr delayed
+}
+puts [format "cts: %d ungated flops at %.1f ps on average, %d clock gates delayed by %d buffers" [llength $ungated] $mean $delayed $stages]
+detailed_placement
+
 # Read the constraints again on the built tree
 # Port budgets count from the registers' mean clock arrival, which the tree has just set.
-set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -135,7 +261,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 set scan_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
+    -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 $scan_controls
 
 # Place in rows

@@ -84,7 +84,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 set scan_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
+    -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 $scan_controls
 detailed_placement
 

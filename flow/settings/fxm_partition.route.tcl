@@ -5,6 +5,14 @@
 set cts_arguments {-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
     -sink_clustering_enable -repair_clock_nets}
 
+# Small gated branches
+# A clock gate whose flops are early by more than one stage gets BUFx4 stages of about 20 ps.
+set gate_buffer BUFx4_ASAP7_75t_L
+set gate_stage_ps 20
+
+# Hold buffers may reach half the cell count, since every scan link is a short hold path.
+set hold_buffer_percent 50
+
 # Hold margin in ps, above the clock's own hold uncertainty
 # Hold inside a block reads a few picoseconds worse in flat timing than in the block alone.
 set hold_margin 8
