@@ -160,3 +160,4 @@ include model/model.mk
 include scripts/ci.mk
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
+include scripts/signoff.mk

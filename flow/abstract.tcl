@@ -11,6 +11,7 @@ file mkdir $out/views
 if {[file exists $out/$source_stage.spef]} {
     read_spef $out/$source_stage.spef
 } else {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 

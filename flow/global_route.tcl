@@ -18,16 +18,12 @@ report_to 6_grt_before_repair.txt {
     report_corners {SS FF}
 }
 
-# Repair on the routed estimate
-# The scan controls are freed again for hold, as after the clock tree.
+# Repair setup on the routed estimate
+# Hold waits for the extracted route in the ECO stage, because hold repair under incremental global
+# routing ran for over half an hour on the partition without finishing its first pass.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
-set scan_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
-    -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 $scan_controls
 detailed_placement
 global_route -end_incremental -guide_file $out/6_grt.guide \
     -congestion_report_file $out/reports/6_grt_congestion_repair.rpt

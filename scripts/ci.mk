@@ -1,7 +1,7 @@
 # Continuous integration
 
 SIGNOFF_CI = build/signoff
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-docs ci-function ci-reset ci-flow ci-early ci-floorplan
 
@@ -18,7 +18,7 @@ ci-docs:
 	    python3 -m docutils --halt=warning --report=2 $$file /dev/null || exit 1; \
 	done
 
-# Bench, design rules and mutants at both levels
+# Bench, design rules, coverage and mutants at both levels
 ci-function:
 	signoff run signoff/fxm_partition.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/ci_fxm_partition
 	signoff run signoff/sungari_fxm.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_CI)/ci_sungari_fxm
