@@ -10,6 +10,8 @@ file mkdir $out/views
 # Read parasitics ahead of the constraints, whose port budgets follow the clock arrival
 if {[file exists $out/$source_stage.spef]} {
     read_spef $out/$source_stage.spef
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

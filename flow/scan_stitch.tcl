@@ -116,20 +116,41 @@ dict for {domain flops} $domains {
             }
         }
 
-        # Free the scan output port from its tie cell and drive it from the last flop
+        # Free the scan output port and remove the constant that drove it
+        # Synthesis drives the port from a tie cell, often through a buffer. Left on a net that
+        # keeps the port's name, that pair would show as a second driver in the written netlist.
         set old [$out_port getNet]
         if {$old ne "NULL"} {
             $out_port disconnect
-            set loads [$old getITerms]
-            if {[llength [$old getBTerms]] == 0 && [llength $loads] == 1} {
-                set tie [[lindex $loads 0] getInst]
-                if {[string match TIE* [[$tie getMaster] getName]]} {
-                    odb::dbInst_destroy $tie
+        }
+        set dead [list $old]
+        while {[llength $dead]} {
+            set net [lindex $dead 0]
+            set dead [lrange $dead 1 end]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set loaded 0
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set loaded 1
+                } elseif {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
                 }
             }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-                odb::dbNet_destroy $old
+            if {$loaded} {
+                continue
             }
+            foreach driver $drivers {
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend dead [$iterm getNet]
+                    }
+                }
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $net
         }
         $out_port connect $source
 

@@ -1,0 +1,122 @@
+==========================================
+P5 and T3: scan stitch and the clock trees
+==========================================
+
+P5 is the partition's first pass beyond placement, from the RTL of commit
+3bbba3f. Its placement (commit 97b1e95) stitches the scan chains by location
+after global placement and buffers every port. T3 is the top's first clock
+tree, built on partition views from placement and then from P5's clock tree.
+
+Placement with the chains
+=========================
+
+The stitch cut the partition's 14,999 flops into 16 chains of 937 or 938 and
+the top's 7,336 into ten ``clk`` chains of 721 or 722, one ``reg_clk`` chain
+of 91 and one ``sensor_clk`` chain of 30. The placed partition is close to P4:
+
+.. code-block:: text
+
+   tns max -2.57
+   wns max -1.21
+   Startpoint: cfg_addr[0] (input port clocked by clk)
+   Endpoint: u_partition_config.calendar_entry[4]_reg
+   cells 72775 area 11111.0 um2
+   SLVT 12775 17.6%
+   place: checks passed
+
+.. image:: P5_place.png
+   :width: 400
+   :alt: The partition placed, with the eight banks in two rows of facing pairs
+
+The scan shift simulation then found that every scan output of the written
+netlist had a second driver. Synthesis drives each ``scan_out`` bit from a tie
+cell through a buffer, and the stitch moved the port to the chain's last flop
+but left the buffer on the old net, which still carries the port's name. The
+shifted bits were right wherever they were 0 and unknown wherever they were 1.
+With those 28 buffers removed by hand the same netlists passed every chain at
+both levels. The ECO stage now removes every cell that drives nothing; the
+stitch itself still leaves the pair behind.
+
+The partition's clock tree
+==========================
+
+The tree builder put the 330 clock gates on one tree with the macros and the
+4,821 ungated flops on another, and inserted 24 delay buffers ahead of the
+flops to balance the two. The ungated flops arrive at 361 ps on average at SS.
+A clock gate sits ahead of its own gated subtree, so its enable has less time
+than a flop's data. Timing repair after the tree ended here:
+
+.. code-block:: text
+
+   corner ss: setup -68.5 ps at u_beat_reader.u_skid_buffer.u_spare_gate.u_icg/ENA
+              hold  -56.4 ps at bank[3].u_bank_memory.write_enable_reg/SI
+   corner ff: setup +70.7 ps, hold -82.5 ps at bank[6].u_bank_memory.u_sram/wdata_in[4]
+   tns max -6700.13
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 593 hold buffers.
+
+The 198 setup misses are nearly all clock gate enables fed from ports: the
+skid buffer's two gates from ``beat_ready`` (budget 600 ps, gate clocked 190 ps
+ahead of the mean) and the calendar and region gates from the configuration
+write decode (budget 450 ps). The first needs a smaller ``beat_ready`` budget
+or a skid buffer whose gates do not see the ready, and the second a register
+stage on the configuration bus inside the partition. Both are RTL or budget
+changes, so they wait for the next partition run.
+
+The SRAM clock pins were first hung on the nearest ungated leaf buffer. Two
+SRAMs shared one BUFx8 leaf, which then took 80 ps, and their clock arrived at
+507 ps against 338 ps at the flops that feed them. The flow now gives each
+SRAM a buffer of its own beside the leaf, fed from the leaf's input, and
+delays clock gates whose flops arrive more than 20 ps ahead of the ungated
+mean. A trial of both on P5's placement (C2) delayed 11 gates by 11 buffers
+and left the setup misses within 10 ps of C1's before repair, which confirms
+that the enables, not the gated flops, are early.
+
+Global route
+============
+
+Global routing of P5 ended with no overflow after its extra iterations
+(10 min 47 s), at 54% of M2 and 64% of M3. Timing on the routed estimate was
+worse than after the tree:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 935871 um
+   corner ss: setup -276.6 ps at bank[4].u_bank_memory.write_data[50]_reg/D
+              hold -218.8 ps at bank[3].u_bank_queue.entry[4].word[59]_reg/SI
+   after setup repair: wns -114.97, 108 endpoints
+
+Hold repair under incremental global routing then ran for more than half an
+hour without finishing its first pass, and the run was stopped. Hold repair
+now waits for the extracted route in the ECO stage.
+
+The top's clock tree (T3)
+=========================
+
+The first top tree, on partition views from placement, put the 17 top clock
+gates and the four partition pins on the macro tree and balanced the register
+tree to the partition's insertion delay in those views, which had no clock tree
+inside. Flops behind the gates arrived up to 23.7 ns late and the run was
+stopped. On views from P5's clock tree the tree was sane in shape but balanced
+the top's 1,016 ungated flops to 863 ps, because views written with the
+platform's clock wire estimate (51 ohm/um) overstate the partition's insertion
+delay. Hold repair then met 5,285 endpoints, up to 182 ps short, at the
+partition boundary, and stopped on its buffer limit (RSZ-0060). Views are now
+written from the routed estimate or the extracted route, and the top's tree
+waits for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P4 / T2 (placed, ideal clocks)
+     - P5 after the tree
+     - P5 at global route, after setup repair
+   * - Partition setup WNS at SS
+     - 0 (worst +3.2 ps)
+     - -68.5 ps
+     - -115.0 ps
+   * - Partition hold WNS (SS, FF)
+     - not run
+     - -56.4, -82.5 ps
+     - -218.8 ps at SS before repair
