@@ -160,6 +160,7 @@ include model/model.mk
 include scripts/ci.mk
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
+include scripts/flat_timing.mk
 include scripts/signoff.mk
 
 # Print a variable

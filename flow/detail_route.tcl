@@ -9,9 +9,8 @@ set block [ord::get_db_block]
 if {![grt::have_routes]} {
     error "detail_route: $out/6_grt.odb holds no global routes"
 }
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $out/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows
 set fill_flavor [vt_tag [lindex $vt_flavors 0]]

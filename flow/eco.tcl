@@ -115,10 +115,8 @@ global_route -end_incremental
 # Route the changed nets and fill again
 # Skip the router when the repair changed nothing, since a full pass takes minutes.
 set_thread_count $route_threads
-lassign [split $signal_layers -] bottom_layer top_layer
 if {[dict size $touched] > 0} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 } elseif {[file exists $out/reports/6_route_drc.rpt]} {
     file copy -force $out/reports/6_route_drc.rpt $out/reports/7_eco_drc.rpt
 }
