@@ -242,6 +242,51 @@ foreach inst [$block getInsts] {
     incr delayed
 }
 puts [format "cts: %d ungated flops at %.1f ps on average, %d clock gates delayed by %d buffers" [llength $ungated] $mean $delayed $stages]
+
+# Align each hardened block's flops with the ungated flops
+# The tree builder balances a block's clock pin by the longest insertion delay in its timing view,
+# which leaves the block's flops on average earlier than the flops of this level that capture
+# from them. Buffers ahead of the pin move the middle of the block's insertion range to the mean.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $hard_blocks} {
+        continue
+    }
+    set handle [open [macro_liberty $master SS]]
+    set view [read $handle]
+    close $handle
+    if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> earliest] ||
+        ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> latest]} {
+        error "cts: no insertion delay in the timing view of $master"
+    }
+    set clock_pin [$inst findITerm clk]
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk]} {
+        error "cts: no clock arrival at [$inst getName]/clk"
+    }
+    set corners [dict get $arrivals clk]
+    set corner [expr {[dict exists $corners ss] ? "ss" : [lindex [dict keys $corners] 0]}]
+    set late [expr {$mean - 1e12 * [dict get $corners $corner] - ($earliest + $latest) / 2}]
+    set count [expr {int($late / $gate_stage_ps)}]
+    set box [$clock_pin getBBox]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set source [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] block_delay_[incr stages]]
+        set net [odb::dbNet_create $block block_delay_$stages]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "cts: %s/clk %.1f ps ahead of the mean with insertion %.1f to %.1f ps, %d buffers added" \
+        [$inst getName] $late $earliest $latest $count]
+}
 detailed_placement
 
 # Read the constraints again on the built tree

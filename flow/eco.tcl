@@ -78,16 +78,21 @@ while {$changed} {
 puts "eco: $removed cells without a load removed"
 
 # Repair on the extracted wires
-# The scan controls are freed for hold, as in the earlier repairs.
+# The scan controls are freed for hold, as in the earlier repairs. ECO_REPAIR=0 keeps only the
+# clean-up above, for a quick look at a routed database.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
-set scan_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
-    -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 $scan_controls
-detailed_placement
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+    set scan_controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $scan_controls
+    repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
+        -max_buffer_percent $hold_buffer_percent
+    set_case_analysis 0 $scan_controls
+    detailed_placement
+} else {
+    puts "eco: repair skipped (ECO_REPAIR=0)"
+}
 
 # Strip the wires of every net whose pins changed or moved
 set touched [dict create]
