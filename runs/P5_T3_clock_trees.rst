@@ -97,13 +97,25 @@ The first top tree, on partition views from placement, put the 17 top clock
 gates and the four partition pins on the macro tree and balanced the register
 tree to the partition's insertion delay in those views, which had no clock tree
 inside. Flops behind the gates arrived up to 23.7 ns late and the run was
-stopped. On views from P5's clock tree the tree was sane in shape but balanced
-the top's 1,016 ungated flops to 863 ps, because views written with the
-platform's clock wire estimate (51 ohm/um) overstate the partition's insertion
-delay. Hold repair then met 5,285 endpoints, up to 182 ps short, at the
-partition boundary, and stopped on its buffer limit (RSZ-0060). Views are now
-written from the routed estimate or the extracted route, and the top's tree
-waits for them.
+stopped. On views from P5's clock tree, written with the platform's clock wire
+estimate of 51 ohm/um, setup repair ended at -149.3 ps, and hold repair met
+5,285 endpoints, up to 151.5 ps short, and stopped on its buffer limit
+(RSZ-0060). With the gate delays added, the top's 1,016 ungated flops averaged
+863 ps, and hold at the boundary registers behind the partitions' beats was
+181.7 ps short. On views from P5's global route they averaged 887 ps and hold
+was 225.1 ps short:
+
+.. code-block:: text
+
+   cts: 1016 ungated flops at 887.2 ps on average, 12 clock gates delayed by 27 buffers
+   0 | 0 | 0 | 0 | +0.0% | -225.110 | -408569.062 | u_merge1.north_beat[10]_reg/D
+
+The partition's view gives an insertion delay from 288 to 507 ps at SS, and
+the tree builder balances the pin by the top of that range, so the top's
+flops capture well after the partition's average flop launches. The flow now
+adds buffers ahead of each partition clock pin until the middle of the range
+meets the top's ungated mean (T4). Views are written from the routed estimate
+or the extracted route, and hold stays open until T4 has been routed.
 
 .. list-table::
    :header-rows: 1

@@ -111,3 +111,36 @@ so those columns read "not run" until then.
      - not run
      - 4,260
      - 23,532
+   * - P5
+     - ``fxm_partition``, chains stitched, first clock tree and global route
+     - 3bbba3f
+     - global route (detailed route running)
+     - -177.8 at global route (-68.5 after the tree)
+     - -29,803
+     - -140.7 (not repaired)
+     - 0
+     - not run
+     - 11,111 (placed)
+     - 72,775 (placed)
+   * - C2
+     - ``fxm_partition``, trial of SRAM clock buffers and gate delays on P5
+     - 3bbba3f
+     - clock tree, before repair
+     - -173.5
+     - not reported
+     - -106.9
+     - not run
+     - not run
+     - not reported
+     - 76,589
+   * - T3
+     - ``sungari_fxm`` on partition views from placement and from P5's tree
+     - 3bbba3f
+     - clock tree, stopped in hold repair
+     - -52.8 placed; -149.3 after the tree
+     - -575 placed
+     - -151.5 (5,285 endpoints)
+     - not run
+     - not run
+     - 4,373 (placed)
+     - 25,043 (placed)
