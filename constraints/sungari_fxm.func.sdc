@@ -62,9 +62,11 @@ set_output_delay {*}$sensor -min 0 [get_ports sensor_alarm]
 # Reset ports
 # Each reset is asserted asynchronously and only feeds its own reset synchronizer, so it is bounded
 # to one core period instead of taking a budget, and has no hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
-set_input_delay {*}$sensor 0 [get_ports sensor_rst_n]
+# The inputs refer to the ideal clock edge, because a reference pin would add the tree's latency
+# to a bound that ignores clock latency.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_input_delay 0 -clock sensor_clk [get_ports sensor_rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n sensor_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n sensor_rst_n}]
 
