@@ -10,7 +10,11 @@ if {![grt::have_routes]} {
     error "detail_route: $out/6_grt.odb holds no global routes"
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Cap the passes on request
+# ROUTE_ITERATIONS caps the router's passes for a quick look at a dirty route.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $iterations -verbose 1
 
 # Fill the rows
 set fill_flavor [vt_tag [lindex $vt_flavors 0]]

@@ -144,3 +144,14 @@ so those columns read "not run" until then.
      - not run
      - 4,373 (placed)
      - 25,043 (placed)
+   * - T4
+     - ``sungari_fxm`` with partition pins delayed to the top's mean
+     - 3bbba3f
+     - global route, stopped with overflow
+     - -157.5 after the tree, apart from the reset input
+     - -29,289
+     - +6.3 with 11,740 hold buffers
+     - not removed after 25 extra iterations
+     - not run
+     - 4,373 (placed)
+     - 25,043 (placed)

@@ -1,6 +1,6 @@
-==========================================
-P5 and T3: scan stitch and the clock trees
-==========================================
+================================================
+P5, T3 and T4: scan stitch and the clock trees
+================================================
 
 P5 is the partition's first pass beyond placement, from the RTL of commit
 3bbba3f. Its placement (commit 97b1e95) stitches the scan chains by location
@@ -116,6 +116,55 @@ flops capture well after the partition's average flop launches. The flow now
 adds buffers ahead of each partition clock pin until the middle of the range
 meets the top's ungated mean (T4). Views are written from the routed estimate
 or the extracted route, and hold stays open until T4 has been routed.
+
+The top with aligned partitions (T4)
+====================================
+
+T4 placed the top on partition views from P5's clock tree and built its tree
+on views from P5's global route, with the partition pins delayed:
+
+.. code-block:: text
+
+   cts: 1016 ungated flops at 887.2 ps on average, 12 clock gates delayed by 27 buffers
+   cts: u_partition0/clk 172.8 ps ahead of the mean with insertion 288.4 to 506.9 ps, 8 buffers added
+   cts: u_partition3/clk 126.1 ps ahead of the mean with insertion 288.4 to 506.9 ps, 6 buffers added
+   final | 94 | 11740 | 0 | +0.8% | 6.294 | 0.000 | u_lookup0.stored_count[0]_reg/D
+   [INFO RSZ-0032] Inserted 11740 hold buffers.
+
+Hold now closed, but only with 11,740 buffers, most of them on the beats
+between the partitions and the boundary registers. The middle of the view's
+insertion range is not where the partition's beat registers are clocked, and
+the next run should aim the pin delay at the boundary paths' hold and setup
+slack instead. Before hold repair the setup misses were 31 endpoints
+(-253 ps in all) apart from the reset input, whose bound then still counted
+the tree's latency (-220.5 ps). After hold repair the total was -29.3 ns, the
+worst -157.5 ps at ``u_lookup1.stored_word[2][2]_reg``. The SDC now refers the
+reset inputs to the ideal clock edge.
+
+Global routing of T4 had not removed its overflow after 25 of 50 extra
+iterations and 40 minutes, and was stopped. The placement picture shows where
+the demand comes from: the lanes of partitions 1 and 3 enter at the west edge
+and reach their pins only through the 12 um channel between the partition
+columns or across the band, since the partitions take M1 to M6.
+
+.. image:: T3_place.png
+   :width: 360
+   :alt: The top placed: partitions in the four corners, the band with the
+         table memories and the sensor, and the lane buffers in the channel
+
+The partition's detailed route
+==============================
+
+P5's first detailed route, on the global route above, had passed 80% of its
+first pass after 56 minutes, with 40,554 markers, when it was stopped to make
+room for a capped run:
+
+.. code-block:: text
+
+   Completing 30% with 14839 violations.
+   elapsed time = 00:11:53, memory = 19155.76 (MB).
+   Completing 80% with 40554 violations.
+   elapsed time = 00:56:09, memory = 25974.27 (MB).
 
 .. list-table::
    :header-rows: 1
