@@ -893,12 +893,29 @@ its M6 supply pins.
 Clock tree
 ----------
 
-The core clock root is beside the sensor. An H-tree runs to the four partition
-clock pins, at the middle of each band edge, and to the sinks of the top. The
-top's tree is balanced against each partition's insertion delay taken from its
-timing view, which keeps the port registers of both levels within the 40 ps
-allowed above. ``reg_clk`` and ``sensor_clk`` have small trees of their own,
-and the sensor's clock pin is balanced with the interface registers.
+The core clock root is a BUFx24 just south of the sensor's halo, at the die
+centre, and the tree grows from it to the four partition clock pins and the
+sinks of the top. ``reg_clk`` and ``sensor_clk`` have small trees of their
+own, and the sensor's clock pin is balanced with the interface registers. Both
+levels build the tree in LVT buffers and estimate its wires on M5.
+
+The tree builder puts clock gates and hardened blocks on one tree and the
+ungated flops on another. Three steps follow it at both levels:
+
+- Each SRAM's clock pins are taken off the builder's macro tree and hung on a
+  buffer of their own, fed from the input of the nearest ungated leaf buffer,
+  so the SRAM is clocked with the flops that feed it.
+- A clock gate whose flops arrive more than one 20 ps stage ahead of the mean
+  of the ungated flops gets BUFx4 stages ahead of its clock pin.
+- At the top, each partition pin gets BUFx4 stages until the middle of the
+  insertion range in the partition's timing view meets the mean of the top's
+  ungated flops.
+
+The constraints are then read again, so that the port budgets count from the
+tree's mean arrival. A clock gate is clocked ahead of its own gated subtree,
+so an enable that comes from a port has less time than a flop's data. The
+partition's ``beat_ready`` and configuration inputs reach such enables, and
+run P5 found them short of time.
 
 
 Power
