@@ -3,9 +3,14 @@ P5, T3 and T4: scan stitch and the clock trees
 ================================================
 
 P5 is the partition's first pass beyond placement, from the RTL of commit
-3bbba3f. Its placement (commit 97b1e95) stitches the scan chains by location
-after global placement and buffers every port. T3 is the top's first clock
-tree, built on partition views from placement and then from P5's clock tree.
+3bbba3f. Its placement (flow of commit 97b1e95) stitches the scan chains by
+location after global placement and buffers every port. Its clock tree comes
+from the flow of commit 5c50d95 and its global route from that of commit
+b286982. T3 is the top's first clock tree, built on partition views from
+placement and then from P5's clock tree, and T4 the top's tree from the flow
+of commit 8a8e1ab. The stages after placement were started by hand in the
+order of the Makefile's recipes, so the stamps of those stages do not match
+these databases, and the next ``make`` rebuilds them.
 
 Placement with the chains
 =========================
