@@ -39,8 +39,20 @@ cell through a buffer, and the stitch moved the port to the chain's last flop
 but left the buffer on the old net, which still carries the port's name. The
 shifted bits were right wherever they were 0 and unknown wherever they were 1.
 With those 28 buffers removed by hand the same netlists passed every chain at
-both levels. The ECO stage now removes every cell that drives nothing; the
-stitch itself still leaves the pair behind.
+both levels. The stitch now removes the tie cell and buffer that drove each
+scan output, and the ECO stage removes any cell that drives nothing. The
+partition placed by the stitch of commit 057038e (built by the CI run of
+commit 67804e4) passes the shift simulation, and the check fails, as it must,
+on a copy with one flop taken out of chain 5:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 of 16 chains shift correctly, longest 938, 1194 cycles
+   PASS scan-shift fxm_partition: 16 of 16 chains shift correctly (177.0 s)
+   scan-shift-fault: the check failed the faulty netlist on chain 5 alone, as it must
+
+The top's chains have been shifted only on the hand-edited netlist, since no
+top placement with the new stitch exists yet.
 
 The partition's clock tree
 ==========================
