@@ -161,6 +161,7 @@ include scripts/ci.mk
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
 include scripts/flat_timing.mk
+include scripts/targets.mk
 include scripts/signoff.mk
 
 # Print a variable

@@ -1,8 +1,15 @@
-# Floorplan and scan targets
-# Usage: DESIGN=<level> DATABASE=<placed .odb> openroad -exit -no_init scripts/check_floorplan.tcl
+# Floorplan, scan and layout targets
+# Usage: DESIGN=<level> DATABASE=<2_floorplan, 4_place or 7_final .odb> openroad -exit -no_init scripts/check_floorplan.tcl
 
 set design $::env(DESIGN)
 set database $::env(DATABASE)
+set stage placed
+if {[string match *2_floorplan* [file tail $database]]} {
+    set stage floorplan
+} elseif {[string match *7_final* [file tail $database]]} {
+    set stage final
+}
+puts "check_floorplan: $design, $stage database $database"
 source flow/platform.tcl
 source flow/settings/$design.tcl
 read_db $database
@@ -73,13 +80,29 @@ proc expect_side {patterns side} {
 }
 
 # Collect macros, flops and standard cells
+# Logic cells are those with a signal pin in the rows, so fill, decap and taps are left out as in
+# signoff's placed_cells. Tie cells count.
 set macros {}
 set plain_flops {}
 set scan_flops 0
 set cells {}
+set logic_cells 0
+set flavors [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {![$master isBlock] && [string match CORE* [$master getType]]} {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr logic_cells
+                if {![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavor]} {
+                    set flavor unknown
+                }
+                dict incr flavors $flavor
+                break
+            }
+        }
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[string match SDFH* $name]} {
@@ -96,6 +119,16 @@ foreach inst [$block getInsts] {
 # Check scan: every flop is a scan flop
 expect [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
     "$scan_flops scan flops and [llength $plain_flops] plain flops or latches[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
+
+# Check the SLVT share of the logic cells
+if {$stage eq "final"} {
+    set slvt [expr {[dict exists $flavors SL] ? [dict get $flavors SL] : 0}]
+    set unknown [expr {[dict exists $flavors unknown] ? [dict get $flavors unknown] : 0}]
+    set share [expr {$logic_cells ? 100.0 * $slvt / $logic_cells : 0.0}]
+    expect [expr {$logic_cells > 0 && $unknown == 0 && $share <= 35.0}] \
+        [format "SLVT %d of %d logic cells, %.1f%%, limit 35%%%s" $slvt $logic_cells $share \
+        [expr {$unknown ? ", $unknown of unknown flavour" : ""}]]
+}
 
 # Check routing layers
 set top_layer [lindex [split $signal_layers -] end]
@@ -116,16 +149,21 @@ foreach net [$block getNets] {
         }
     }
 }
-if {[string match *2_floorplan* $database]} {
+if {$stage eq "floorplan"} {
     puts "check_floorplan: note  supply straps not judged, the grid is built after the floorplan"
+} elseif {$stage eq "final"} {
+    puts "check_floorplan: note  supply straps up to M$highest, judged by signoff on the routed database"
 } else {
     expect [expr {$highest > 0 && $highest <= [string range $layer_limit 1 end]}] "supply straps up to M$highest, limit $layer_limit"
 }
 
-# Sum utilization over the core
+# Sum utilization over the core, without fill
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -133,8 +171,10 @@ set utilization [expr {100.0 * $used / $core_area}]
 
 if {$design eq "fxm_partition"} {
     # Check utilization at the floorplan, before placement adds buffers
-    if {[string match *2_floorplan* $database]} {
+    if {$stage eq "floorplan"} {
         expect [expr {abs($utilization - 56.0) <= 1.0}] [format "utilization %.1f%% against 56%%" $utilization]
+    } elseif {$stage eq "final"} {
+        puts [format "check_floorplan: note  final utilization %.1f%% without fill, judged at the floorplan" $utilization]
     } else {
         expect [expr {$utilization >= 55.0 && $utilization <= 70.0}] [format "placed utilization %.1f%%, floorplan at 56%%" $utilization]
     }
@@ -189,7 +229,11 @@ if {$design eq "fxm_partition"} {
 } else {
     # Check the outline
     set aspect [expr {double([$die dy]) / [$die dx]}]
-    expect [expr {$aspect >= 1.499 && $aspect <= 1.501}] [format "die aspect %.4f" $aspect]
+    if {$stage eq "final"} {
+        puts [format "check_floorplan: note  die aspect %.4f, judged by signoff's die_aspect goal on the routed database" $aspect]
+    } else {
+        expect [expr {$aspect >= 1.499 && $aspect <= 1.501}] [format "die aspect %.4f" $aspect]
+    }
 
     # Check pin sides
     expect_side {pcs_*} west
@@ -295,6 +339,112 @@ if {$design eq "fxm_partition"} {
         }
         expect [expr {[llength $open_points] == 0}] \
             "signal blockage over sensor and halo on M1 to M7[expr {[llength $open_points] ? ", open points $open_points" : ""}]"
+
+        # Check routed signal wires and vias over the sensor and halo
+        # Each sensor net may reach its own pin on M4 along the corridor that the blockage leaves it.
+        if {$stage eq "final"} {
+            set highest_number [[[$block getTech] findLayer M7] getNumber]
+            set corridor_margin [expr {round(0.04 * $dbu)}]
+            set corridors [dict create]
+            foreach iterm [$sensor getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set pin [$iterm getBBox]
+                dict set corridors [[$iterm getNet] getName] \
+                    [list [$pin xMax] [expr {[$pin yMin] - $corridor_margin}] [expr {[$pin yMax] + $corridor_margin}]]
+            }
+
+            # Sort one shape into stub, intruder or neither
+            proc judge_shape {net layer left bottom right top} {
+                if {$right <= $::x0 || $left >= $::x1 || $top <= $::y0 || $bottom >= $::y1} {
+                    return
+                }
+                if {[$layer getType] ni {ROUTING CUT} || [$layer getNumber] > $::highest_number} {
+                    return
+                }
+                set layer_name [$layer getName]
+                if {$layer_name eq "M4" && [dict exists $::corridors $net]} {
+                    lassign [dict get $::corridors $net] pin_end low high
+                    if {$right <= $pin_end && $bottom >= $low && $top <= $high} {
+                        incr ::stubs
+                        return
+                    }
+                }
+                dict lappend ::intruders $net $layer_name
+            }
+
+            set routed 0
+            set stubs 0
+            set intruders [dict create]
+            set walker [odb::dbWirePathItr]
+            set path [odb::dbWirePath]
+            set path_shape [odb::dbWirePathShape]
+            foreach net [$block getNets] {
+                if {[$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set name [$net getName]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    incr routed
+                    $walker begin $wire
+                    while {[$walker getNextPath $path]} {
+                        while {[$walker getNextShape $path_shape]} {
+                            set shape [$path_shape cget -shape]
+                            set left [$shape xMin]
+                            set bottom [$shape yMin]
+                            set right [$shape xMax]
+                            set top [$shape yMax]
+                            if {$right <= $x0 || $left >= $x1 || $top <= $y0 || $bottom >= $y1} {
+                                continue
+                            }
+                            if {![$shape isVia]} {
+                                judge_shape $name [$shape getTechLayer] $left $bottom $right $top
+                                continue
+                            }
+                            set via [$shape getTechVia]
+                            if {$via eq "NULL"} {
+                                set via [$shape getVia]
+                            }
+                            set outline [$via getBBox]
+                            set dx [expr {$left - [$outline xMin]}]
+                            set dy [expr {$bottom - [$outline yMin]}]
+                            foreach via_box [$via getBoxes] {
+                                judge_shape $name [$via_box getTechLayer] [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+                                    [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]
+                            }
+                        }
+                    }
+                }
+
+                # Take a special via whole, on each layer that it joins
+                foreach special [$net getSWires] {
+                    foreach special_box [$special getWires] {
+                        set layers [list [$special_box getTechLayer]]
+                        if {[$special_box isVia]} {
+                            set via [$special_box getTechVia]
+                            if {$via eq "NULL"} {
+                                set via [$special_box getBlockVia]
+                            }
+                            set layers [lmap via_box [$via getBoxes] {$via_box getTechLayer}]
+                        }
+                        foreach layer $layers {
+                            judge_shape $name $layer [$special_box xMin] [$special_box yMin] [$special_box xMax] [$special_box yMax]
+                        }
+                    }
+                }
+            }
+            set offenders [lmap {net layers} $intruders {string cat $net ":" [join [lsort -unique $layers] ,]}]
+            set message "[dict size $intruders] signal nets routed over sensor and halo on M1 to M7"
+            append message " ($routed routed nets, $stubs shapes of pin stubs on M4)"
+            if {[dict size $intruders]} {
+                append message ": [join [lrange $offenders 0 4] {, }]"
+            } elseif {$routed == 0} {
+                append message ", but the database holds no routed signal net"
+            }
+            expect [expr {$routed > 0 && [dict size $intruders] == 0}] $message
+        }
     }
 }
 
