@@ -174,7 +174,9 @@ The partition's detailed route
 
 P5's first detailed route, on the global route above, had passed 80% of its
 first pass after 56 minutes, with 40,554 markers, when it was stopped to make
-room for a capped run:
+room for a run capped at three passes. That run kept the same pace (60% after
+34 minutes, 28,903 markers) and was stopped inside its first pass at the end
+of the session, so no routed database exists yet:
 
 .. code-block:: text
 
