@@ -10,6 +10,10 @@ if {[string match *2_floorplan* [file tail $database]]} {
     set stage final
 }
 puts "check_floorplan: $design, $stage database $database"
+if {![file exists $database]} {
+    puts "check_floorplan: FAIL  $database is missing"
+    exit 1
+}
 source flow/platform.tcl
 source flow/settings/$design.tcl
 read_db $database
