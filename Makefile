@@ -40,28 +40,29 @@ build/%/1_synth.stamp: FORCE
 
 build/%/2_floorplan.stamp: build/%/1_synth.v FORCE
 	@$(STAMP) $@ flow/floorplan_$*.tcl flow/scan_swap.tcl flow/common.tcl flow/platform.tcl flow/settings/$*.tcl \
-		constraints/$*.func.sdc build/$*/1_synth.v $(MACRO_VIEWS_$*) $(BLOCK_VIEWS_$*)
+		constraints/$*.func.sdc build/$*/1_synth.v $(MACRO_VIEWS_$*) $(IMPL_VIEWS_$*)
 
 build/%/3_pdn.stamp: build/%/2_floorplan.odb FORCE
 	@$(STAMP) $@ flow/pdn_$*.tcl flow/common.tcl flow/settings/$*.tcl build/$*/2_floorplan.odb
 
 build/%/4_place.stamp: build/%/3_pdn.odb FORCE
 	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings/$*.tcl constraints/$*.func.sdc \
-		scripts/layout_image.py build/$*/3_pdn.odb $(BLOCK_VIEWS_$*)
+		scripts/layout_image.py build/$*/3_pdn.odb $(IMPL_VIEWS_$*)
 
 ROUTE_SETTINGS = flow/common.tcl flow/settings/$*.tcl flow/settings/$*.route.tcl
 
 build/%/5_cts.stamp: build/%/4_place.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/4_place.odb $(BLOCK_VIEWS_$*)
+	@$(STAMP) $@ flow/cts.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/4_place.odb $(IMPL_VIEWS_$*)
 
 build/%/6_grt.stamp: build/%/5_cts.odb FORCE
-	@$(STAMP) $@ flow/global_route.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/5_cts.odb $(BLOCK_VIEWS_$*)
+	@$(STAMP) $@ flow/global_route.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/5_cts.odb $(IMPL_VIEWS_$*)
 
 build/%/6_route.stamp: build/%/6_grt.odb FORCE
 	@$(STAMP) $@ flow/detail_route.tcl $(ROUTE_SETTINGS) build/$*/6_grt.odb
 
 build/%/7_final.stamp: build/%/6_route.odb build/%/6_route.spef FORCE
-	@$(STAMP) $@ flow/eco.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/6_route.odb build/$*/6_route.spef $(BLOCK_VIEWS_$*)
+	@$(STAMP) $@ flow/eco.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/6_route.odb build/$*/6_route.spef \
+		$(BLOCK_VIEWS_$*) $(IMPL_VIEWS_$*)
 
 build/%/7_outputs.stamp: build/%/7_final.odb FORCE
 	@$(STAMP) $@ flow/final.tcl scripts/stream_gds.sh constraints/$*.func.sdc build/$*/7_final.odb
@@ -81,15 +82,23 @@ MACRO_VIEWS_sungari_fxm = $(wildcard views/*.lef views/*.lib)
 
 # Partition views for the top
 # The top takes the partition's abstract and one timing view per corner, each written in a session
-# of its own, from the routed partition and its parasitics. VIEW_STAGE=4_place gives estimates from
-# placement, for a quick look at the top.
+# of its own. Two sets exist. The implementation views (views_impl/, from the partition after its
+# clock tree, IMPL_VIEW_STAGE) drive the top's floorplan, placement, tree and routes, so the top
+# need not wait for the partition's detailed route. The final views (views/, from the routed
+# partition and its parasitics, VIEW_STAGE) drive the top's timing ECO, its outputs and sign-off;
+# the ECO stage fails if the two abstracts differ, since the top was then routed to another
+# outline. VIEW_STAGE=4_place gives estimates from placement, for a quick look at the top.
 VIEW_STAGE ?= 7_final
+IMPL_VIEW_STAGE ?= 5_cts
 BLOCK_VIEWS_sungari_fxm = build/fxm_partition/views/fxm_partition.lef \
 	$(foreach corner,ss tt ff,build/fxm_partition/views/fxm_partition_$(corner).lib)
-build/sungari_fxm/2_floorplan.stamp: $(BLOCK_VIEWS_sungari_fxm)
-build/sungari_fxm/4_place.stamp: $(BLOCK_VIEWS_sungari_fxm)
+IMPL_VIEWS_sungari_fxm = $(subst /views/,/views_impl/,$(BLOCK_VIEWS_sungari_fxm))
+build/sungari_fxm/2_floorplan.stamp: $(IMPL_VIEWS_sungari_fxm)
+build/sungari_fxm/4_place.stamp: $(IMPL_VIEWS_sungari_fxm)
+build/sungari_fxm/7_final.stamp: $(BLOCK_VIEWS_sungari_fxm)
 
 views-fxm_partition: $(BLOCK_VIEWS_sungari_fxm) ;
+views-impl-fxm_partition: $(IMPL_VIEWS_sungari_fxm) ;
 
 ifeq ($(VIEW_STAGE),7_final)
 VIEW_PARASITICS = build/fxm_partition/7_final.spef
@@ -100,8 +109,18 @@ build/fxm_partition/views.stamp: build/fxm_partition/$(VIEW_STAGE).odb $(VIEW_PA
 
 $(BLOCK_VIEWS_sungari_fxm) &: build/fxm_partition/views.stamp
 	for corner in SS TT FF; do \
-		DESIGN=fxm_partition CORNER=$$corner SOURCE_STAGE=$(VIEW_STAGE) \
+		DESIGN=fxm_partition CORNER=$$corner SOURCE_STAGE=$(VIEW_STAGE) VIEWS_DIR=views \
 			$(OPENROAD) -log build/fxm_partition/logs/views_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+
+build/fxm_partition/views_impl.stamp: build/fxm_partition/$(IMPL_VIEW_STAGE).odb FORCE
+	@$(STAMP) $@ flow/abstract.tcl flow/common.tcl constraints/fxm_partition.func.sdc \
+		build/fxm_partition/$(IMPL_VIEW_STAGE).odb
+
+$(IMPL_VIEWS_sungari_fxm) &: build/fxm_partition/views_impl.stamp
+	for corner in SS TT FF; do \
+		DESIGN=fxm_partition CORNER=$$corner SOURCE_STAGE=$(IMPL_VIEW_STAGE) VIEWS_DIR=views_impl \
+			$(OPENROAD) -log build/fxm_partition/logs/views_impl_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
 # Synthesis
@@ -111,33 +130,35 @@ build/%/1_synth.v: build/%/1_synth.stamp $(LIBERTY)
 
 # Floorplan, scan swap, pins and taps
 build/%/2_floorplan.odb: build/%/2_floorplan.stamp
-	DESIGN=$* $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/floorplan_$*.tcl
+	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/floorplan_$*.tcl
 
 # Power grid
 build/%/3_pdn.odb: build/%/3_pdn.stamp
-	DESIGN=$* $(OPENROAD) -log build/$*/logs/3_pdn.log flow/pdn_$*.tcl
+	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/3_pdn.log flow/pdn_$*.tcl
 
 # Placement and its timing report
 build/%/4_place.odb: build/%/4_place.stamp
-	DESIGN=$* $(OPENROAD) -log build/$*/logs/4_place.log flow/place.tcl
+	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/4_place.log flow/place.tcl
 
 # Clock tree and repair
 build/%/5_cts.odb: build/%/5_cts.stamp
-	DESIGN=$* $(OPENROAD) -log build/$*/logs/5_cts.log flow/cts.tcl
+	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/5_cts.log flow/cts.tcl
 
 # Global route and repair
 build/%/6_grt.odb: build/%/6_grt.stamp
-	DESIGN=$* $(OPENROAD) -log build/$*/logs/6_grt.log flow/global_route.tcl
+	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/6_grt.log flow/global_route.tcl
 
 # Detailed route and fill
 build/%/6_route.odb: build/%/6_route.stamp
-	DESIGN=$* $(OPENROAD) -log build/$*/logs/6_route.log flow/detail_route.tcl
+	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/6_route.log flow/detail_route.tcl
 
 build/%/6_route.spef: build/%/6_route.odb flow/extract.tcl
 	DESIGN=$* STAGE=6_route $(OPENROAD) -log build/$*/logs/6_extract.log flow/extract.tcl
 
 # Timing ECO on the extracted route
 build/%/7_final.odb: build/%/7_final.stamp
+	$(foreach lef,$(filter %.lef,$(BLOCK_VIEWS_$*)),cmp $(lef) $(subst /views/,/views_impl/,$(lef)) || \
+		{ echo "eco: the routed partition's abstract differs from the one the top was built on"; exit 1; };)
 	DESIGN=$* $(OPENROAD) -log build/$*/logs/7_eco.log flow/eco.tcl
 
 # Netlist, parasitics and GDS

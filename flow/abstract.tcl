@@ -5,7 +5,11 @@ set source_stage $::env(SOURCE_STAGE)
 read_liberty_views $corner
 read_db $out/$source_stage.odb
 source $platform_dir/setRC.tcl
-file mkdir $out/views
+set views_dir views
+if {[info exists ::env(VIEWS_DIR)]} {
+    set views_dir $::env(VIEWS_DIR)
+}
+file mkdir $out/$views_dir
 
 # Read parasitics ahead of the constraints, whose port budgets follow the clock arrival
 if {[file exists $out/$source_stage.spef]} {
@@ -34,11 +38,11 @@ eval [regsub -all -line {^set_driving_cell .*$} $constraints ""]
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
-write_timing_model -library_name ${design}_[string tolower $corner] $out/views/${design}_[string tolower $corner].lib
-puts "abstract: wrote $out/views/${design}_[string tolower $corner].lib from $source_stage"
+write_timing_model -library_name ${design}_[string tolower $corner] $out/$views_dir/${design}_[string tolower $corner].lib
+puts "abstract: wrote $out/$views_dir/${design}_[string tolower $corner].lib from $source_stage"
 
 # Write the physical view once
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
-    puts "abstract: wrote $out/views/$design.lef"
+    write_abstract_lef -bloat_occupied_layers $out/$views_dir/$design.lef
+    puts "abstract: wrote $out/$views_dir/$design.lef"
 }

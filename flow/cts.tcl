@@ -243,39 +243,53 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: %d ungated flops at %.1f ps on average, %d clock gates delayed by %d buffers" [llength $ungated] $mean $delayed $stages]
 
-# Align each hardened block's flops with the ungated flops
+# Align each hardened block with the registers it talks to
 # The tree builder balances a block's clock pin by the longest insertion delay in its timing view,
-# which leaves the block's flops on average earlier than the flops of this level that capture
-# from them. Buffers ahead of the pin move the middle of the block's insertion range to the mean.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $hard_blocks} {
-        continue
+# which clocked the partitions' beat registers ahead of the band's registers: aimed at the middle of
+# the view's insertion range, the top still needed 11,740 hold buffers at the boundary. Buffers
+# ahead of the pin now take the delay that the boundary paths themselves ask for: enough to give
+# the block's outputs hold margin and its inputs their setup, without costing the outputs' setup or
+# the inputs' hold, and split evenly where both cannot be met. Scan pins are left out, since their
+# paths run at the shift clock. Two rounds, since a stage's delay depends on its load.
+proc boundary_slack {inst direction delay} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == $direction"] {
+        set name [get_property $pin lib_pin_name]
+        if {$name ne "clk" && ![string match scan_* $name]} {
+            lappend pins $pin
+        }
     }
-    set handle [open [macro_liberty $master SS]]
-    set view [read $handle]
-    close $handle
-    if {![regexp {min_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> earliest] ||
-        ![regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> latest]} {
-        error "cts: no insertion delay in the timing view of $master"
+    set worst 1e9
+    foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
     }
+    return $worst
+}
+
+proc block_delay {inst} {
+    set hold_out [boundary_slack $inst output min]
+    set setup_out [boundary_slack $inst output max]
+    set hold_in [boundary_slack $inst input min]
+    set setup_in [boundary_slack $inst input max]
+    set lower [expr {max($::hold_margin - $hold_out, -$setup_in)}]
+    set upper [expr {min($setup_out, $hold_in - $::hold_margin)}]
+    if {$lower <= $upper} {
+        set delay [expr {$lower + min(($upper - $lower) / 2, 30.0)}]
+    } else {
+        set delay [expr {($lower + $upper) / 2}]
+    }
+    puts [format "cts: %s boundary slack hold out %.1f, setup out %.1f, hold in %.1f, setup in %.1f ps; asks %.1f ps" \
+        $inst $hold_out $setup_out $hold_in $setup_in $delay]
+    return $delay
+}
+
+proc delay_block_clock {block inst count} {
     set clock_pin [$inst findITerm clk]
-    set pin [get_pins [string map {\\ {}} [$inst getName]]/clk]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals clk]} {
-        error "cts: no clock arrival at [$inst getName]/clk"
-    }
-    set corners [dict get $arrivals clk]
-    set corner [expr {[dict exists $corners ss] ? "ss" : [lindex [dict keys $corners] 0]}]
-    set late [expr {$mean - 1e12 * [dict get $corners $corner] - ($earliest + $latest) / 2}]
-    set count [expr {int($late / $gate_stage_ps)}]
     set box [$clock_pin getBBox]
     for {set stage 0} {$stage < $count} {incr stage} {
         set source [$clock_pin getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] block_delay_[incr stages]]
-        set net [odb::dbNet_create $block block_delay_$stages]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_buffer] block_delay_[incr ::stages]]
+        set net [odb::dbNet_create $block block_delay_$::stages]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
@@ -284,8 +298,32 @@ foreach inst [$block getInsts] {
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
     }
-    puts [format "cts: %s/clk %.1f ps ahead of the mean with insertion %.1f to %.1f ps, %d buffers added" \
-        [$inst getName] $late $earliest $latest $count]
+}
+
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+        lappend blocks $inst
+    }
+}
+if {[llength $blocks]} {
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    foreach round {1 2} {
+        estimate_parasitics -placement
+        foreach inst $blocks {
+            set name [string map {\\ {}} [$inst getName]]
+            set count [expr {int(round([block_delay $name] / $gate_stage_ps))}]
+            if {$count > 0} {
+                delay_block_clock $block $inst $count
+            }
+            puts "cts: round $round, $name/clk: [expr {max($count, 0)}] buffers added"
+        }
+    }
+    estimate_parasitics -placement
+    foreach inst $blocks {
+        block_delay [string map {\\ {}} [$inst getName]]
+    }
 }
 detailed_placement
 

@@ -160,14 +160,27 @@ foreach name $east_pins {
 }
 
 # Place control, register port, sensor and scan pins at the middle of the north edge
-# They run down the channel between partitions 0 and 1, with the clock in the middle.
+# They run straight down the channel between partitions 0 and 1, one M5 track each, so the group
+# must fit the channel's width.
 set north_pins [concat [ports_matching reg_*] sensor_clk sensor_rst_n sensor_alarm clk rst_n scan_en test_mode \
     [ports_matching scan_in*] [ports_matching scan_out*]]
-set clock_index [lsearch $north_pins clk]
-set x [expr {0.012 + 0.048 * round(($center_x - $clock_index * $pitch) / 0.048)}]
+set channel_x0 [expr {$west_x + $partition_width}]
+set channel_x1 $east_x
+set north_span [expr {0.048 * ([llength $north_pins] - 1)}]
+if {$north_span > $channel_x1 - $channel_x0 - 0.2} {
+    error "floorplan: [llength $north_pins] north pins need [format %.2f $north_span] um, more than the channel"
+}
+set x [expr {0.012 + 0.048 * round(($center_x - $north_span / 2) / 0.048)}]
 foreach name $north_pins {
     place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.2} -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+    set x [expr {$x + 0.048}]
+}
+
+# Keep cells out of the north and south margins beside the channel
+# Buffers placed there pulled the north pins' nets across the partitions on M7.
+foreach {y0 y1} [list 0 $south_y [expr {$north_y + $partition_height}] $die_height] {
+    create_blockage -region [list 0 $y0 $channel_x0 $y1]
+    create_blockage -region [list $channel_x1 $y0 $die_width $y1]
 }
 
 # Check that every pin is placed

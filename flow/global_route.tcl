@@ -23,7 +23,9 @@ report_to 6_grt_before_repair.txt {
 # routing ran for over half an hour on the partition without finishing its first pass.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
+# Keep the hold buffers of the clock-tree stage: removing them as setup moves reopened hold by up to
+# 140 ps on the partition's scan links.
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
 global_route -end_incremental -guide_file $out/6_grt.guide \
     -congestion_report_file $out/reports/6_grt_congestion_repair.rpt

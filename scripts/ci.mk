@@ -27,9 +27,9 @@ ci-function:
 ci-reset: xcheck xcheck-fault
 
 # Partition flow through placement, with its own checks, and the top's netlist
-# The top takes the partition's views from placement here, which keeps CI short.
+# The top takes the partition's implementation views from placement here, which keeps CI short.
 ci-flow:
-	$(MAKE) VIEW_STAGE=4_place place-fxm_partition views-fxm_partition synth-sungari_fxm pdn-sungari_fxm
+	$(MAKE) IMPL_VIEW_STAGE=4_place place-fxm_partition views-impl-fxm_partition synth-sungari_fxm pdn-sungari_fxm
 
 # Constraints and taps before routing
 ci-early: ci-flow

@@ -12,7 +12,10 @@ set abc_target_ps 888
 set die_aspect 1.5
 set core_margin 1.08
 set partition_channel 12.0
-set partition_margin_x 2.16
+# The west and east margins hold rows for the buffers of the lanes that enter partitions 0 and 2
+# straight from the west edge; with 2.16 um they had no rows, and the buffers went to the band,
+# which sent each lane along the die edge over the partition (global route overflow there).
+set partition_margin_x 6.48
 set partition_margin_y 4.32
 set sram_gap 10.0
 set sram_edge 4.32
@@ -35,3 +38,27 @@ set max_utilization 0.90
 # Scan chains
 # Each clock lists the scan port indices of its chains. Indices 0 to 63 belong to the partitions.
 set scan_ports {clk {64 65 66 67 68 69 70 71 72 73} reg_clk {74} sensor_clk {75}}
+
+# Partition views
+# The stages up to the detailed route read the implementation views (BLOCK_VIEWS=views_impl, from the
+# partition after its clock tree); the ECO, the outputs and the top's own views read the final ones.
+set block_views_dir views
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    set block_views_dir $::env(BLOCK_VIEWS)
+}
+if {[info commands platform_macro_lef] eq ""} {
+    rename macro_lef platform_macro_lef
+    rename macro_liberty platform_macro_liberty
+}
+proc macro_lef {macro} {
+    if {$macro eq "fxm_partition"} {
+        return build/fxm_partition/$::block_views_dir/fxm_partition.lef
+    }
+    return [platform_macro_lef $macro]
+}
+proc macro_liberty {macro corner} {
+    if {$macro eq "fxm_partition"} {
+        return build/fxm_partition/$::block_views_dir/fxm_partition_[string tolower $corner].lib
+    }
+    return [platform_macro_liberty $macro $corner]
+}
