@@ -816,15 +816,23 @@ Partitions 0 and 1 form the north row and partitions 2 and 3 the south row,
 mirrored about the x axis so that the band edge of each partition faces the
 band. A horizontal band across the middle holds the top's logic and macros, and
 the sensor sits at the center of the die. The die must be 1.5 times as tall as
-wide. Its width is two partitions, a 12 um channel between them and a 2.16 um
+wide. Its width is two partitions, a 12 um channel between them and a 6.48 um
 strip on the west and east edges, rounded up to the site grid:
-2 x 157.248 + 12 + 2 x 2.16 = 330.816 um, which becomes 330.912 um. The height
+2 x 157.248 + 12 + 2 x 6.48 = 339.456 um, which becomes 339.552 um. The height
 is 1.5 times that to within 0.1%, chosen so that the sensor's M4 pins fall on
 tracks. The band takes what remains after the two partition rows and a 4.32 um
-strip on the north and south edges, 496.384 - 2 x 157.680 - 2 x 4.32 = 172.4 um.
+strip on the north and south edges, 509.344 - 2 x 157.680 - 2 x 4.32 = 185.3 um.
 It must be at least 106 um tall, so that the 84 um upright table SRAMs leave
 room above and below them and around the sensor, and the square partitions
 leave it well above that floor.
+
+The west and east strips hold rows for the buffers of the lanes that enter
+partitions 0 and 2 straight from the west edge. With 2.16 um strips they had
+no rows, the placer put those buffers in the band, and each lane ran back along
+the die edge over the partition, where the first global route of the top
+overflowed. The north and south strips keep rows only where they meet the
+channel, so that the buffers of the north-edge pins stand in the channel and
+not over a partition row.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -837,20 +845,20 @@ leave it well above that floor.
      - 157.248 x 157.680 um (55.9%)
      - P3, P4
    * - Die
-     - 330.912 x 496.384 um (height / width = 1.5000)
-     - T2
+     - 339.552 x 509.344 um (height / width = 1.5000)
+     - T5
    * - Band
-     - 172.4 um
-     - T2
+     - 185.3 um
+     - T5
    * - Channel between partitions
      - 12.000 um
-     - T2
+     - T5
    * - Edge strips
-     - 2.16 um west and east, 4.32 um north and south
-     - T2
+     - 6.48 um west and east, 4.32 um north and south
+     - T5
    * - Sensor, lower left corner
-     - (155.456, 240.192) um, centered on the die
-     - T2
+     - (159.776, 246.672) um, centered on the die
+     - T5
 
 Placement
 ---------
@@ -872,8 +880,9 @@ tracks on each side against about 700 wires *(estimate, first global route)*.
 This crossing is the main congestion risk and is judged first at global route.
 
 The register port, clock, reset and scan pins are on the north edge at the
-middle and run down the channel between partitions 0 and 1 to the register
-block and the clock root beside the sensor. A 12 um channel has about 770
+middle, one M5 track apart so that all 244 fit across the channel, and run
+straight down the channel between partitions 0 and 1 to the register block and
+the clock root beside the sensor. A 12 um channel has about 770
 vertical tracks on M3, M5 and M7. At its busiest point, just above the band, it
 carries about 245 north-edge wires and the 294 lanes of partition 1, about 70%
 of the tracks *(estimate, first global route)*.
@@ -907,9 +916,13 @@ ungated flops on another. Three steps follow it at both levels:
   so the SRAM is clocked with the flops that feed it.
 - A clock gate whose flops arrive more than one 20 ps stage ahead of the mean
   of the ungated flops gets BUFx4 stages ahead of its clock pin.
-- At the top, each partition pin gets BUFx4 stages until the middle of the
-  insertion range in the partition's timing view meets the mean of the top's
-  ungated flops.
+- At the top, each partition pin gets BUFx4 stages by what its boundary
+  paths ask: the smallest delay that gives the partition's outputs their hold
+  margin and its inputs their setup, plus up to 30 ps, without taking the
+  outputs' setup or the inputs' hold below zero; where both cannot be met, the
+  middle. Aiming the middle of the view's insertion range at the mean of the
+  top's ungated flops (run T4) left the beat registers early and took 11,740
+  hold buffers at the boundary.
 
 The constraints are then read again, so that the port budgets count from the
 tree's mean arrival. A clock gate is clocked ahead of its own gated subtree,

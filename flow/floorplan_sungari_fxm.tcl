@@ -176,12 +176,28 @@ foreach name $north_pins {
     set x [expr {$x + 0.048}]
 }
 
-# Keep cells out of the north and south margins beside the channel
-# Buffers placed there pulled the north pins' nets across the partitions on M7.
-foreach {y0 y1} [list 0 $south_y [expr {$north_y + $partition_height}] $die_height] {
-    create_blockage -region [list 0 $y0 $channel_x0 $y1]
-    create_blockage -region [list $channel_x1 $y0 $die_width $y1]
+# Keep rows in the north and south margins only where they meet the channel
+# Buffers placed in those margins pulled the north pins' nets across the partitions on M7.
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set row_x0 [expr {$site_width * ceil($channel_x0 / $site_width)}]
+set row_sites [expr {int(floor(($channel_x1 - $row_x0) / $site_width))}]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {$y1 > $south_y && $y0 < $north_y + $partition_height} {
+        continue
+    }
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_channel $site [expr {round($row_x0 * $dbu)}] [$box yMin] $orient HORIZONTAL \
+        $row_sites [$site getWidth]
+    incr trimmed
 }
+puts "floorplan: $trimmed margin rows kept only across the channel"
 
 # Check that every pin is placed
 foreach bterm [$block getBTerms] {

@@ -22,4 +22,6 @@ set hold_margin 8
 set layer_adjustment 0.25
 
 # Detailed route
-set route_threads 8
+# Ten threads: the partition's route is the longest stage of the whole build, and the top's stages
+# that run beside it take four.
+set route_threads 10
