@@ -830,9 +830,7 @@ The west and east strips hold rows for the buffers of the lanes that enter
 partitions 0 and 2 straight from the west edge. With 2.16 um strips they had
 no rows, the placer put those buffers in the band, and each lane ran back along
 the die edge over the partition, where the first global route of the top
-overflowed. The north and south strips keep rows only where they meet the
-channel, so that the buffers of the north-edge pins stand in the channel and
-not over a partition row.
+overflowed.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -880,9 +878,8 @@ tracks on each side against about 700 wires *(estimate, first global route)*.
 This crossing is the main congestion risk and is judged first at global route.
 
 The register port, clock, reset and scan pins are on the north edge at the
-middle, one M5 track apart so that all 244 fit across the channel, and run
-straight down the channel between partitions 0 and 1 to the register block and
-the clock root beside the sensor. A 12 um channel has about 770
+middle and run down the channel between partitions 0 and 1 to the register
+block and the clock root beside the sensor. A 12 um channel has about 770
 vertical tracks on M3, M5 and M7. At its busiest point, just above the band, it
 carries about 245 north-edge wires and the 294 lanes of partition 1, about 70%
 of the tracks *(estimate, first global route)*.

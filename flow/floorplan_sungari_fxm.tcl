@@ -160,44 +160,15 @@ foreach name $east_pins {
 }
 
 # Place control, register port, sensor and scan pins at the middle of the north edge
-# They run straight down the channel between partitions 0 and 1, one M5 track each, so the group
-# must fit the channel's width.
+# They run down the channel between partitions 0 and 1, with the clock in the middle.
 set north_pins [concat [ports_matching reg_*] sensor_clk sensor_rst_n sensor_alarm clk rst_n scan_en test_mode \
     [ports_matching scan_in*] [ports_matching scan_out*]]
-set channel_x0 [expr {$west_x + $partition_width}]
-set channel_x1 $east_x
-set north_span [expr {0.048 * ([llength $north_pins] - 1)}]
-if {$north_span > $channel_x1 - $channel_x0 - 0.2} {
-    error "floorplan: [llength $north_pins] north pins need [format %.2f $north_span] um, more than the channel"
-}
-set x [expr {0.012 + 0.048 * round(($center_x - $north_span / 2) / 0.048)}]
+set clock_index [lsearch $north_pins clk]
+set x [expr {0.012 + 0.048 * round(($center_x - $clock_index * $pitch) / 0.048)}]
 foreach name $north_pins {
     place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size {0.024 0.2} -force_to_die_boundary
-    set x [expr {$x + 0.048}]
+    set x [expr {$x + $pitch}]
 }
-
-# Keep rows in the north and south margins only where they meet the channel
-# Buffers placed in those margins pulled the north pins' nets across the partitions on M7.
-set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
-set row_x0 [expr {$site_width * ceil($channel_x0 / $site_width)}]
-set row_sites [expr {int(floor(($channel_x1 - $row_x0) / $site_width))}]
-set trimmed 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y0 [expr {double([$box yMin]) / $dbu}]
-    set y1 [expr {double([$box yMax]) / $dbu}]
-    if {$y1 > $south_y && $y0 < $north_y + $partition_height} {
-        continue
-    }
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set name [$row getName]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_channel $site [expr {round($row_x0 * $dbu)}] [$box yMin] $orient HORIZONTAL \
-        $row_sites [$site getWidth]
-    incr trimmed
-}
-puts "floorplan: $trimmed margin rows kept only across the channel"
 
 # Check that every pin is placed
 foreach bterm [$block getBTerms] {
