@@ -36,8 +36,9 @@ ci-early: ci-flow
 	signoff run signoff/fxm_partition.toml --early build/fxm_partition/4_place.odb --out $(SIGNOFF_CI)/early_fxm_partition
 	signoff run signoff/sungari_fxm.toml --early build/sungari_fxm/1_synth.v --out $(SIGNOFF_CI)/early_sungari_fxm
 
-# Floorplan and scan targets, and the check's own fault
+# Floorplan and scan targets, the partition's IR feed points, and the checks' own faults
 ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory check-partition-sources check-partition-sources-fault
 	DESIGN=fxm_partition DATABASE=build/fxm_partition/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=fxm_partition DATABASE=build/fxm_partition/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=sungari_fxm DATABASE=build/sungari_fxm/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -59,3 +59,29 @@ check-targets-fault:
 	python3 scripts/ir_fault.py rail $(PARTITION_SIGNOFF) $(TARGET_FAULTS)/ir_rail
 	$(call expect_failure,ir_rail,python3 scripts/check_ir.py $(TARGET_FAULTS)/ir_rail $(TOP_SIGNOFF),VSS.drops)
 	@echo "targets: every fault failed its check, as it must"
+
+# Partition IR feed points
+# The committed list must equal one written afresh from both levels' power grids; the check's fault
+# moves one point and must fail.
+.PHONY: partition-sources check-partition-sources check-partition-sources-fault
+partition-sources: build/sungari_fxm/3_pdn.odb build/fxm_partition/3_pdn.odb
+	$(OPENROAD) scripts/partition_sources.tcl
+
+check-partition-sources: build/sungari_fxm/3_pdn.odb build/fxm_partition/3_pdn.odb
+	@mkdir -p build/target_checks
+	SOURCES_OUT=build/target_checks/sources.toml $(OPENROAD) scripts/partition_sources.tcl
+	@if cmp -s build/target_checks/sources.toml $(SOURCES_COMMITTED); then \
+	    echo "check-partition-sources: PASS  $(SOURCES_COMMITTED) matches the power grids"; \
+	else \
+	    echo "check-partition-sources: FAIL  $(SOURCES_COMMITTED) differs from the power grids (make partition-sources)"; exit 1; \
+	fi
+
+SOURCES_COMMITTED ?= signoff/fxm_partition.sources.toml
+check-partition-sources-fault:
+	@mkdir -p build/target_checks
+	sed '0,/"M6", /s/"M6", \([0-9]*\)\./"M6", 1\1./' signoff/fxm_partition.sources.toml >build/target_checks/sources_fault.toml
+	@if $(MAKE) --no-print-directory check-partition-sources SOURCES_COMMITTED=build/target_checks/sources_fault.toml; then \
+	    echo "check-partition-sources-fault: the check passed a moved feed point"; exit 1; \
+	else \
+	    echo "check-partition-sources-fault: the check failed the moved feed point, as it must"; \
+	fi

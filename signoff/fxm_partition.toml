@@ -1,4 +1,4 @@
-include = "signoff/fxm_partition.limits.toml"
+include = ["signoff/fxm_partition.limits.toml", "signoff/fxm_partition.sources.toml"]
 design = "designs/fxm_partition.json"
 patience = 4
 
