@@ -35,8 +35,9 @@ add_pdn_connect -grid memories -layers {M4 M7}
 pdngen
 
 # Block signal routing over the sensor and its halo
-# This follows the grid, so that only signals are kept out. M4 keeps a one-track corridor from the
-# halo edge to each west-edge pin, so every sensor net enters as a short straight stub.
+# This follows the grid, so that only signals are kept out. M4 keeps a corridor from the halo edge to
+# each west-edge pin, so every sensor net enters as a short straight stub. The corridor leaves 0.096 um
+# above and below the pin, since a wide obstruction needs 0.072 um to a wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -62,10 +63,10 @@ foreach iterm [$sensor getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
         set pin [$iterm getBBox]
         set pin_end [expr {max($pin_end, [$pin xMax])}]
-        lappend corridors [list [expr {[$pin yMin] - round(0.04 * $dbu)}] [expr {[$pin yMax] + round(0.04 * $dbu)}]]
+        lappend corridors [list [expr {[$pin yMin] - round(0.096 * $dbu)}] [expr {[$pin yMax] + round(0.096 * $dbu)}]]
     }
 }
-odb::dbObstruction_create $block $m4 $pin_end $halo_y0 $halo_x1 $halo_y1
+odb::dbObstruction_create $block $m4 [expr {$pin_end + round(0.096 * $dbu)}] $halo_y0 $halo_x1 $halo_y1
 set bottom $halo_y0
 foreach corridor [lsort -integer -index 0 $corridors] {
     lassign $corridor low high

@@ -139,22 +139,24 @@ MACRO thermal_sensor
       RECT 0.000 0.000 20.000 16.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 20.000 16.000 ;
+    # M4 leaves 0.096 um above and below each pin: a wide obstruction needs 0.072 um to a wire, and
+    # with 0.048 um the router found no access point on the pins.
     LAYER M4 ;
       RECT 0.336 0.000 20.000 16.000 ;
-      RECT 0.000 0.000 0.336 0.912 ;
-      RECT 0.000 1.032 0.336 2.064 ;
-      RECT 0.000 2.184 0.336 3.216 ;
-      RECT 0.000 3.336 0.336 4.368 ;
-      RECT 0.000 4.488 0.336 5.520 ;
-      RECT 0.000 5.640 0.336 6.672 ;
-      RECT 0.000 6.792 0.336 7.824 ;
-      RECT 0.000 7.944 0.336 8.976 ;
-      RECT 0.000 9.096 0.336 10.128 ;
-      RECT 0.000 10.248 0.336 11.280 ;
-      RECT 0.000 11.400 0.336 12.432 ;
-      RECT 0.000 12.552 0.336 13.584 ;
-      RECT 0.000 13.704 0.336 14.736 ;
-      RECT 0.000 14.856 0.336 16.000 ;
+      RECT 0.000 0.000 0.336 0.864 ;
+      RECT 0.000 1.080 0.336 2.016 ;
+      RECT 0.000 2.232 0.336 3.168 ;
+      RECT 0.000 3.384 0.336 4.320 ;
+      RECT 0.000 4.536 0.336 5.472 ;
+      RECT 0.000 5.688 0.336 6.624 ;
+      RECT 0.000 6.840 0.336 7.776 ;
+      RECT 0.000 7.992 0.336 8.928 ;
+      RECT 0.000 9.144 0.336 10.080 ;
+      RECT 0.000 10.296 0.336 11.232 ;
+      RECT 0.000 11.448 0.336 12.384 ;
+      RECT 0.000 12.600 0.336 13.536 ;
+      RECT 0.000 13.752 0.336 14.688 ;
+      RECT 0.000 14.904 0.336 16.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 20.000 1.664 ;
       RECT 0.000 2.336 20.000 5.696 ;
