@@ -49,3 +49,52 @@ blockages there left taps inside them, which failed the placement check.
    :alt: The top placed on the wider die: the lane buffers of partitions 0
          and 2 in the west strip, the band with the table memories and the
          sensor
+
+P6: the partition to its detailed route
+=======================================
+
+Placement repeats P5 (72,743 cells, 11,109.2 um2, SLVT 17.6%, WNS -1.2 ps).
+The clock tree stage then gave:
+
+.. code-block:: text
+
+   cts: 4821 ungated flops at 368.5 ps on average, 27 clock gates delayed by 27 buffers
+   setup: 189 endpoints, WNS -51.1 ps (pcs_block[9] -> decoders[0].decoder.block[9]_reg), TNS -5,578 ps
+   hold:  8,162 endpoints, -106.9 ps before repair; -46.5 ps after 12,510 BUFx2 (912 um2)
+   Design area 15428 um^2 64% utilization (56% at placement)
+
+Hold repair stopped (RSZ-0064) with the SRAM write inputs still short: each
+SRAM's clock arrives 95 ps after the write data registers at FF, and the
+fakeregfile asks 50 ps of hold. The setup misses are the lane inputs, whose
+680 ps budget leaves about 150 ps, into decoder registers clocked 43 ps ahead
+of the mean, through hold buffers that the same inputs need at FF.
+
+Global route kept the tree stage's hold buffers (setup repair no longer
+removes buffers) and ended with no overflow after 17 extra iterations, on
+931,796 um of wire (M2 54%, M3 64%, M4 40%, M5 31%, M6 22%). Setup after
+repair and the incremental route was -281.7 ps (TNS -56.1 ns); its worst path
+is electrical, a BUFx5 on ``lane_word[263]`` that drives 13 loads over long
+wires and takes 546 ps with a 318 ps input slew:
+
+.. code-block:: text
+
+   bank[0].u_bank_queue.lane_word[263]_reg/QN   67.4   478.6
+   place6236/Y (BUFx2_ASAP7_75t_L)               64.4   718.1   (69.8 fF, slew 317.7)
+   place6235/Y (BUFx5_ASAP7_75t_L)              545.7  1263.8
+   bank[4].u_bank_memory.write_data[50]_reg/D          1466.7   slack -281.7
+
+A scratch hold repair on the global route (placement estimates for new nets)
+took the 1,664 hold endpoints to 203 with 3,387 buffers; the 203 left are lane
+inputs at -15 ps, where the setup budget forbids more delay.
+
+The detailed route, on ten threads, finished its first pass after 87 minutes
+with 63,215 violations at 26 to 29 GB, against 40,554 at 80% in P5:
+
+.. code-block:: text
+
+   Completing 50% with 14896 violations.
+   elapsed time = 00:26:28, memory = 20382.26 (MB).
+   Completing 90% with 40397 violations.
+   elapsed time = 01:10:47, memory = 26668.09 (MB).
+   [INFO DRT-0199]   Number of violations = 63215.
+   [INFO DRT-0267] cpu time = 13:55:06, elapsed time = 01:27:17, memory = 26119.64 (MB), peak = 28854.55 (MB)
