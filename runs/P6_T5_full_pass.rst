@@ -98,3 +98,53 @@ with 63,215 violations at 26 to 29 GB, against 40,554 at 80% in P5:
    elapsed time = 01:10:47, memory = 26668.09 (MB).
    [INFO DRT-0199]   Number of violations = 63215.
    [INFO DRT-0267] cpu time = 13:55:06, elapsed time = 01:27:17, memory = 26119.64 (MB), peak = 28854.55 (MB)
+
+T5: the top on the wider die
+============================
+
+The top synthesizes to 18,906 cells as before and places 24,701 cells in
+4,452.9 um2 (SLVT 11.9%). Placement reads the partition's implementation
+views, written from P6's clock tree (insertion 288.7 to 405.3 ps at SS, 182.2
+to 266.6 ps at FF). Setup after placement is -137.2 ps from ``meta0_ready``
+into ``u_lookup0.stored_word``: the east-edge ready crosses the whole 339.6 um
+die to the west lookup.
+
+The tree stage now delays each partition clock by what its boundary paths
+ask. The first round overshot partition 3 (twelve stages gave about 290 ps
+where 234 ps were asked), and the second round can only add stages:
+
+.. code-block:: text
+
+   cts: 1016 ungated flops at 801.4 ps on average, 9 clock gates delayed by 21 buffers
+   cts: u_partition0 boundary slack hold out -100.9, setup out 233.5, hold in 40.0, setup in -80.2 ps; asks 70.4 ps
+   cts: u_partition3 boundary slack hold out -161.4, setup out 330.6, hold in 239.2, setup in -203.3 ps; asks 217.3 ps
+   ... after two rounds:
+   cts: u_partition0 boundary slack hold out 5.6, setup out 121.4, hold in -14.9, setup in 18.9 ps; asks -10.3 ps
+   cts: u_partition1 boundary slack hold out 28.2, setup out 146.1, hold in 38.0, setup in 81.5 ps; asks 4.9 ps
+   cts: u_partition2 boundary slack hold out 22.5, setup out 134.4, hold in 2.4, setup in 9.2 ps; asks -7.4 ps
+   cts: u_partition3 boundary slack hold out 102.3, setup out -28.8, hold in 25.2, setup in 118.0 ps; asks -64.3 ps
+   [INFO RSZ-0046] Found 4355 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9340 hold buffers.
+
+Hold repair needed 9,340 buffers against T4's 11,740; the worst endpoint
+before repair was the sensor's ``enable`` (-148.8 ps), and most of the rest
+are scan links of the top's own chains. The worst setup path after the tree
+is ``scan_out[52]`` (-334.4 ps), a partition 3 chain end timed against the
+400 ps functional budget of a scan output after partition 3's clock was
+delayed. Global route ended with no overflow after 10 extra iterations, on
+943,863 um of wire, with setup -331.3 ps (the same scan output) and hold
+-77.6 ps at SS on a scan link, left to the ECO stage.
+
+The detailed route stopped 37 seconds in:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_thermal_sensor/clk (thermal_sensor).
+
+A design holding only the sensor reproduced it, and ``pin_access`` passed
+once the sensor's own M4 obstruction left 0.096 um above and below each pin
+instead of 0.048 um (or once its M5 obstruction was removed). A wide M4 shape
+needs 0.072 um to a wire (the technology LEF's spacing table). The sensor view
+and the top's halo corridors now leave 0.096 um, and the top is built again
+from synthesis on that view. Edits of the sensor master inside the full top's
+database did not show the same result and were not used as evidence.

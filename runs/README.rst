@@ -155,3 +155,39 @@ so those columns read "not run" until then.
      - not run
      - 4,373 (placed)
      - 25,043 (placed)
+   * - T4g
+     - ``sungari_fxm``, three-iteration global route of T4's tree, to locate
+       the overflow
+     - 3bbba3f
+     - global route (scratch)
+     - not reported
+     - not reported
+     - not reported
+     - 69,020 (west edge over partitions 0 and 2)
+     - not run
+     - 4,373 (placed)
+     - 25,043 (placed)
+   * - P6
+     - ``fxm_partition``, first pass through the Makefile to detailed route
+     - 3bbba3f
+     - detailed route, after its first pass
+     - -51.1 after the tree; -281.7 at global route
+     - -5,578 after the tree; -56,085 at global route
+     - -46.5 after the tree (12,510 buffers); -122.3 at global route
+     - 0 after 17 extra iterations
+     - 63,215 router markers after the first pass
+     - 11,109 (placed); 15,428 after the tree
+     - 72,743 (placed)
+   * - T5
+     - ``sungari_fxm`` on 6.48 um edge strips, views from P6's tree, pins
+       delayed by boundary slack
+     - 3bbba3f
+     - global route; detailed route stopped on DRT-0073 (sensor pins)
+     - -137.2 placed; -334.4 after the tree (``scan_out``); -331.3 at
+       global route
+     - -1,695 placed; -19,009 after the tree; -6,552 at global route
+     - met after the tree with 9,340 buffers; -77.6 at global route
+     - 0 after 10 extra iterations
+     - not run
+     - 4,453 (placed)
+     - 24,701 (placed)
