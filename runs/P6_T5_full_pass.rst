@@ -148,3 +148,52 @@ needs 0.072 um to a wire (the technology LEF's spacing table). The sensor view
 and the top's halo corridors now leave 0.096 um, and the top is built again
 from synthesis on that view. Edits of the sensor master inside the full top's
 database did not show the same result and were not used as evidence.
+
+The partition's detailed route was stopped in its second pass (20% after 29
+minutes, with the top's stages and CI beside it), since it could not end in
+this session, and started again later on its own global route. Four short
+runs on P6's databases then looked for the cause of its density at global
+route (M2 and M3 usage without repair; each run on four threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 14 14 20
+
+   * - Run
+     - M2
+     - M3
+     - All layers
+     - Extra iterations
+   * - P6 placement, density 0.68 (B0)
+     - 45.9%
+     - 51.6%
+     - 38.7%
+     - 3
+   * - Placement at density 0.60 (D60)
+     - 51.5%
+     - 55.8%
+     - 41.5%
+     - 4
+   * - P6 tree, M2 0.45 and M3 0.35 of the tracks kept back (L1)
+     - not reached
+     - not reached
+     - not reached
+     - 50, overflow left
+   * - P6 after the tree and setup repair (the stage itself)
+     - 54.2%
+     - 63.9%
+     - 44.7%
+     - 17
+
+A lower density lengthened the wires more than it relieved them, and keeping
+more of M2 and M3 back left overflow, so neither is taken. The tree stage adds
+about 8 points on M2 and 12 on M3, most of it hold buffers. Their endpoints are
+scan links: the SI pin of SDFHx1 asks -3 to -4 ps of hold at FF, so a direct
+link holds unless the capturing flop is clocked more than about 25 ps after
+the launching one, and the partition's flops spread over about 100 ps. 8,014
+of the 15,000 links failed before repair. A trial that clocks each SRAM from
+three tree stages above its leaf (L3) cut the hold buffers from 12,510 to
+10,133 and hold TNS from -8.5 to -2.1 ns, with setup -59.4 ps against -51.1;
+it changes the tree stage, so it waits for the next pass. Chains that follow
+the clock tree (a leaf's flops in a row, and from later leaves to earlier
+ones) would remove most of the rest.
