@@ -27,6 +27,8 @@ ci-function:
 ci-reset: xcheck xcheck-fault
 
 # Partition flow through placement, with its own checks, and the top's netlist
+# Every later make call of CI passes IMPL_VIEW_STAGE=4_place too, or the top's floorplan would ask
+# for the partition's clock tree.
 # The top takes the partition's implementation views from placement here, which keeps CI short.
 ci-flow:
 	$(MAKE) IMPL_VIEW_STAGE=4_place place-fxm_partition views-impl-fxm_partition synth-sungari_fxm pdn-sungari_fxm
@@ -38,7 +40,8 @@ ci-early: ci-flow
 
 # Floorplan and scan targets, the partition's IR feed points, and the checks' own faults
 ci-floorplan: ci-flow
-	$(MAKE) --no-print-directory check-partition-sources check-partition-sources-fault
+	$(MAKE) --no-print-directory IMPL_VIEW_STAGE=4_place check-partition-sources
+	$(MAKE) --no-print-directory IMPL_VIEW_STAGE=4_place check-partition-sources-fault
 	DESIGN=fxm_partition DATABASE=build/fxm_partition/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=fxm_partition DATABASE=build/fxm_partition/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=sungari_fxm DATABASE=build/sungari_fxm/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -67,10 +67,11 @@ check-targets-fault:
 partition-sources: build/sungari_fxm/3_pdn.odb build/fxm_partition/3_pdn.odb
 	$(OPENROAD) scripts/partition_sources.tcl
 
+SOURCES_FRESH ?= build/target_checks/sources.toml
 check-partition-sources: build/sungari_fxm/3_pdn.odb build/fxm_partition/3_pdn.odb
 	@mkdir -p build/target_checks
-	SOURCES_OUT=build/target_checks/sources.toml $(OPENROAD) scripts/partition_sources.tcl
-	@if cmp -s build/target_checks/sources.toml $(SOURCES_COMMITTED); then \
+	SOURCES_OUT=$(SOURCES_FRESH) $(OPENROAD) scripts/partition_sources.tcl
+	@if cmp -s $(SOURCES_FRESH) $(SOURCES_COMMITTED); then \
 	    echo "check-partition-sources: PASS  $(SOURCES_COMMITTED) matches the power grids"; \
 	else \
 	    echo "check-partition-sources: FAIL  $(SOURCES_COMMITTED) differs from the power grids (make partition-sources)"; exit 1; \
@@ -80,7 +81,8 @@ SOURCES_COMMITTED ?= signoff/fxm_partition.sources.toml
 check-partition-sources-fault:
 	@mkdir -p build/target_checks
 	sed '0,/"M6", /s/"M6", \([0-9]*\)\./"M6", 1\1./' signoff/fxm_partition.sources.toml >build/target_checks/sources_fault.toml
-	@if $(MAKE) --no-print-directory check-partition-sources SOURCES_COMMITTED=build/target_checks/sources_fault.toml; then \
+	@if $(MAKE) --no-print-directory check-partition-sources SOURCES_COMMITTED=build/target_checks/sources_fault.toml \
+	    SOURCES_FRESH=build/target_checks/sources_fault_fresh.toml; then \
 	    echo "check-partition-sources-fault: the check passed a moved feed point"; exit 1; \
 	else \
 	    echo "check-partition-sources-fault: the check failed the moved feed point, as it must"; \
