@@ -968,7 +968,11 @@ mW / 0.7 V / 281 um² = 15 uA/um². With one 0.288 um VDD strap every 5.4 um
 whole partition share. At *L* = 10 um it is 1.4 mV (0.2%), which leaves 0.6%
 for the via stacks and rails *(estimate, partition ir run)*. The partition's
 sign-off run therefore places its sources only at the crossings. The drop along
-its M6 is then counted at the partition level.
+its M6 is then counted at the partition level. The crossings are taken from both
+levels' power grids for partition 0's place: 612 VDD and 576 VSS points on 17
+and 16 M7 straps, 9.6 um apart. The east partitions see the same pattern
+shifted by 6.048 um along x. CI checks that the list in the partition's sign-off
+configuration still matches both grids.
 
 The power figures use 3 mW per ``fakeregfile_128x64`` (24 mW per partition),
 6 mW per ``fakeram_256x128`` (36 mW in the top) and 1.5 mW for the sensor, with
