@@ -1,7 +1,9 @@
 # Reset unknown-value check
 
 XCHECK_DIR := build/xcheck
-XCHECK_TIMEOUT := 120
+# A guard against a hung simulation: 120 s timed out on a loaded machine while the simulation was
+# still advancing, so the guard is 900 s.
+XCHECK_TIMEOUT := 900
 
 XCHECK_RTL := $(sort $(wildcard rtl/common/*.v)) \
               $(sort $(wildcard rtl/partition/*.v)) \
