@@ -151,7 +151,10 @@ database did not show the same result and were not used as evidence.
 
 The partition's detailed route was stopped in its second pass (20% after 29
 minutes, with the top's stages and CI beside it), since it could not end in
-this session, and started again later on its own global route. Four short
+this session. A second start on the same global route was stopped in its first
+pass (30% after 14 minutes, 14,896 violations, the same course as the first)
+to leave the machine to the top's route and a CI trial. Its global route
+database stays valid for the next start. Four short
 runs on P6's databases then looked for the cause of its density at global
 route (M2 and M3 usage without repair; each run on four threads):
 
@@ -197,3 +200,24 @@ three tree stages above its leaf (L3) cut the hold buffers from 12,510 to
 it changes the tree stage, so it waits for the next pass. Chains that follow
 the clock tree (a leaf's flops in a row, and from later leaves to earlier
 ones) would remove most of the rest.
+
+Built again on the corrected view, the top reached its detailed route with no
+overflow (T5 from here on). The route's first pass took 42 minutes on eight
+threads beside the partition's route and left 10,800 violations; the second
+left 932:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10800.
+   [INFO DRT-0267] cpu time = 04:45:08, elapsed time = 00:42:14, memory = 15116.21 (MB), peak = 17258.96 (MB)
+   [INFO DRT-0199]   Number of violations = 932.
+
+CI
+==
+
+``.ci/run`` from a clean clone of commit 76e3611, with an empty HOME, passed
+all seven steps in 40.8 minutes on this machine, beside the top's route. An
+earlier trial showed two faults of the new CI steps, both mended before it:
+the feed-point check and its fault ran in parallel and asked for the
+partition's clock tree, and the reset check's 120 s guard ran out on a loaded
+machine while the simulation was still advancing.
