@@ -182,12 +182,13 @@ so those columns read "not run" until then.
      - ``sungari_fxm`` on 6.48 um edge strips, views from P6's tree, pins
        delayed by boundary slack
      - 3bbba3f
-     - global route; detailed route stopped on DRT-0073 (sensor pins)
+     - detailed route: stopped on DRT-0073 (sensor pins), then rebuilt on
+       the corrected sensor view and routing at the session's end
      - -137.2 placed; -334.4 after the tree (``scan_out``); -331.3 at
        global route
      - -1,695 placed; -19,009 after the tree; -6,552 at global route
      - met after the tree with 9,340 buffers; -77.6 at global route
      - 0 after 10 extra iterations
-     - not run
+     - 10,800 router markers after the first pass, 932 after the second
      - 4,453 (placed)
      - 24,701 (placed)
