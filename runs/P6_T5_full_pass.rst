@@ -203,14 +203,20 @@ ones) would remove most of the rest.
 
 Built again on the corrected view, the top reached its detailed route with no
 overflow (T5 from here on). The route's first pass took 42 minutes on eight
-threads beside the partition's route and left 10,800 violations; the second
-left 932:
+threads beside the partition's route and left 10,800 violations. The later
+passes brought them to 24, where they stood for three passes when these files
+were written, 2 hours 10 minutes after the route began:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 10800.
    [INFO DRT-0267] cpu time = 04:45:08, elapsed time = 00:42:14, memory = 15116.21 (MB), peak = 17258.96 (MB)
    [INFO DRT-0199]   Number of violations = 932.
+   [INFO DRT-0199]   Number of violations = 511.
+   [INFO DRT-0199]   Number of violations = 43.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 24.
 
 CI
 ==

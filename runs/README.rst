@@ -189,6 +189,6 @@ so those columns read "not run" until then.
      - -1,695 placed; -19,009 after the tree; -6,552 at global route
      - met after the tree with 9,340 buffers; -77.6 at global route
      - 0 after 10 extra iterations
-     - 10,800 router markers after the first pass, 932 after the second
+     - 10,800 router markers after the first pass, 24 after the sixth
      - 4,453 (placed)
      - 24,701 (placed)
