@@ -42,7 +42,32 @@ write_timing_model -library_name ${design}_[string tolower $corner] $out/$views_
 puts "abstract: wrote $out/$views_dir/${design}_[string tolower $corner].lib from $source_stage"
 
 # Write the physical view once
+# Every obstruction covers the whole outline. The bloated obstructions end at the block's outermost
+# shape, which the routed block's wires push nearer its edges than the tree stage's cells, so a top
+# built on the tree stage's view routed in a strip that the final block fills (three shorts in the
+# top's GDS, run T8-F). With the outline on every layer, both stages give one view.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/$views_dir/$design.lef
-    puts "abstract: wrote $out/$views_dir/$design.lef"
+    set lef $out/$views_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+        error "abstract: no SIZE in $lef"
+    }
+    set start [string first "\n  OBS\n" $text]
+    set end [string first "\n  END\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "abstract: no obstructions in $lef"
+    }
+    set obstructions [string range $text $start $end]
+    set rects [regsub -all -line {^     RECT .*$} $obstructions "     RECT  0 0 $width $height ;" obstructions]
+    if {$rects == 0} {
+        error "abstract: no obstruction rectangles in $lef"
+    }
+    set text "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text [expr {$end + 1}] end]"
+    set handle [open $lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "abstract: wrote $lef, $rects obstructions over the whole outline"
 }

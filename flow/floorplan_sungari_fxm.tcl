@@ -15,6 +15,24 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_[vt_tag [linde
 # Swap flops for scan
 source flow/scan_swap.tcl
 
+# Drive each gated branch from a stronger clock gate
+# Each gate drives a tree of its own, whose root load the RTL's ICGx1 drove slowly: in run T8 the
+# gate of u_merge1's beat registers took 99 ps at the tree stage and 147 ps on the global route, so
+# its branch came 208 ps after that of the registers feeding it and hold missed by 69 ps there.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+if {$gate_master eq "NULL"} {
+    error "floorplan: no clock gate master $clock_gate_master"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr swapped
+    }
+}
+puts "floorplan: $swapped clock gates now $clock_gate_master"
+
 # Find the partitions, memories and sensor
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

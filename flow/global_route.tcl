@@ -19,8 +19,8 @@ report_to 6_grt_before_repair.txt {
 }
 
 # Repair setup on the routed estimate
-# Hold waits for the extracted route in the ECO stage, because hold repair under incremental global
-# routing ran for over half an hour on the partition without finishing its first pass.
+# At the partition, hold waits for the extracted route in the ECO stage, because hold repair under
+# incremental global routing ran for over half an hour there without finishing its first pass.
 global_route -start_incremental
 repair_design
 # Keep the hold buffers of the clock-tree stage: removing them as setup moves reopened hold by up to
@@ -29,6 +29,23 @@ repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utili
 detailed_placement
 global_route -end_incremental -guide_file $out/6_grt.guide \
     -congestion_report_file $out/reports/6_grt_congestion_repair.rpt
+
+# Repair hold on the routed estimate where the level asks for it (grt_hold_repair), then route
+# globally again from the start
+# At the top, the tree stage's estimate clocked gated branches up to 70 ps early against the global
+# route (run T8), and the ECO stage then needed 7,229 hold buffers, whose incremental global route
+# did not end in 1.5 hours. A second full global route takes about 20 minutes there.
+if {[info exists grt_hold_repair] && $grt_hold_repair} {
+    estimate_parasitics -global_routing
+    set scan_controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $scan_controls
+    repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
+        -max_buffer_percent $hold_buffer_percent
+    set_case_analysis 0 $scan_controls
+    detailed_placement
+    global_route -guide_file $out/6_grt.guide -congestion_iterations 50 \
+        -congestion_report_file $out/reports/6_grt_congestion_hold.rpt -verbose
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -17,7 +17,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$strap_pitch / 2 - $m7_strap_width}] \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Space the cuts of the rail stacks 78 nm apart as well: with pdngen's default arrays their V6 cuts
+# stood 34 nm apart against the rule's 45 (65,975 markers in run T8-F).
+# Each stack is two cuts wide, so that its pads on M3 to M6 are 0.1 um wide rather than 0.5 um. With
+# full-width stacks under straps every 4.8 um, the vertical layers lost 13% of their capacity, the
+# channel between partitions 0 and 1 overflowed, and the global route sent lanes of partition 1 so
+# far round that setup missed by 1.4 ns (first start of run T9).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 
 # Meet the partitions on their M6 straps
 # Space the V6 cuts 78 nm apart, because pdngen's default array breaks the via spacing rule.

@@ -22,6 +22,8 @@ set hold_margin 8
 
 # Global route
 set layer_adjustment 0.25
+# Repair hold on the global route, then route again from the start (flow/global_route.tcl)
+set grt_hold_repair 1
 
 # Detailed route
 set route_threads 8

@@ -23,8 +23,14 @@ set sensor_halo 5.0
 set pin_pitch_tracks 2
 
 # Power grid
-set strap_pitch 9.6
+# Each net has an M7 strap every 4.8 um. At 9.6 um the band's rails dropped 1.41% on VDD and 1.69% on
+# VSS (run T8-F, limit 1.2%), and the partitions' M6 straps, fed only where the top's straps cross
+# them, dropped 0.98% (run P7b-F, limit 0.8%). M7 carried 3.5% of its global route capacity in run T8.
+set strap_pitch 4.8
 set m7_strap_width 0.544
+
+# Clock gates
+set clock_gate_master ICGx4_ASAP7_75t_L
 
 # Placement
 set signal_layers M2-M7
