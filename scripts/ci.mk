@@ -42,6 +42,8 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) --no-print-directory IMPL_VIEW_STAGE=4_place check-partition-sources
 	$(MAKE) --no-print-directory IMPL_VIEW_STAGE=4_place check-partition-sources-fault
+	$(MAKE) --no-print-directory IMPL_VIEW_STAGE=4_place check-top-sources
+	$(MAKE) --no-print-directory IMPL_VIEW_STAGE=4_place check-top-sources-fault
 	DESIGN=fxm_partition DATABASE=build/fxm_partition/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=fxm_partition DATABASE=build/fxm_partition/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=sungari_fxm DATABASE=build/sungari_fxm/3_pdn.odb $(OPENROAD) scripts/check_floorplan.tcl

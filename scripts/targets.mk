@@ -87,3 +87,31 @@ check-partition-sources-fault:
 	else \
 	    echo "check-partition-sources-fault: the check failed the moved feed point, as it must"; \
 	fi
+
+# Top IR feed points
+# The committed list must equal one written afresh from the top's power grid; the check's fault
+# moves one point and must fail.
+.PHONY: top-sources check-top-sources check-top-sources-fault
+top-sources: build/sungari_fxm/3_pdn.odb
+	$(OPENROAD) scripts/top_sources.tcl
+
+TOP_SOURCES_FRESH ?= build/target_checks/top_sources.toml
+TOP_SOURCES_COMMITTED ?= signoff/sungari_fxm.sources.toml
+check-top-sources: build/sungari_fxm/3_pdn.odb
+	@mkdir -p build/target_checks
+	SOURCES_OUT=$(TOP_SOURCES_FRESH) $(OPENROAD) scripts/top_sources.tcl
+	@if cmp -s $(TOP_SOURCES_FRESH) $(TOP_SOURCES_COMMITTED); then \
+	    echo "check-top-sources: PASS  $(TOP_SOURCES_COMMITTED) matches the power grid"; \
+	else \
+	    echo "check-top-sources: FAIL  $(TOP_SOURCES_COMMITTED) differs from the power grid (make top-sources)"; exit 1; \
+	fi
+
+check-top-sources-fault:
+	@mkdir -p build/target_checks
+	sed '0,/"M7", /s/"M7", \([0-9]*\)\./"M7", 1\1./' signoff/sungari_fxm.sources.toml >build/target_checks/top_sources_fault.toml
+	@if $(MAKE) --no-print-directory check-top-sources TOP_SOURCES_COMMITTED=build/target_checks/top_sources_fault.toml \
+	    TOP_SOURCES_FRESH=build/target_checks/top_sources_fault_fresh.toml; then \
+	    echo "check-top-sources-fault: the check passed a moved feed point"; exit 1; \
+	else \
+	    echo "check-top-sources-fault: the check failed the moved feed point, as it must"; \
+	fi

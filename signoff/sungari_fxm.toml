@@ -1,4 +1,4 @@
-include = "signoff/sungari_fxm.limits.toml"
+include = ["signoff/sungari_fxm.limits.toml", "signoff/sungari_fxm.sources.toml"]
 design = "designs/sungari_fxm.json"
 patience = 6
 
