@@ -6,15 +6,20 @@ read_corner_views {SS FF}
 # legalization are done, and the nets at the stop have lost their wires.
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
 set retry_db $out/7_eco_retry.odb
+# A second round (ECO_INPUT=7_final) starts from the final database and its own extraction.
+set input_stage 6_route
+if {[info exists ::env(ECO_INPUT)]} {
+    set input_stage $::env(ECO_INPUT)
+}
 if {$resume} {
     read_db $retry_db
 } else {
     file delete -force $retry_db
-    read_db $out/6_route.odb
+    read_db $out/$input_stage.odb
 }
 # Each corner reads the extracted wires for itself, so that hold at FF is timed on them too
 foreach corner {ss ff} {
-    read_spef -corner $corner $out/6_route.spef
+    read_spef -corner $corner $out/$input_stage.spef
 }
 set ::clock_tree_built 1
 read_constraints func
