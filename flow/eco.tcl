@@ -169,15 +169,6 @@ if {!$resume} {
     }
     puts "eco: $removed cells without a load removed"
 
-    # A second round first routes every net globally again: the first round's router leaves the
-    # global routes of the nets it changed stale, and repair on them stopped with RSZ-0074 (a net's
-    # global route reached two of its three pins). Only the wires of changed nets are destroyed
-    # below, so the new global routes guide just those.
-    if {$input_stage ne "6_route"} {
-        set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-        global_route -congestion_iterations 50
-    }
-
     # Repair on the extracted wires
     # The scan controls are freed for hold, as in the earlier repairs. ECO_REPAIR=0 keeps only the
     # clean-up above, for a quick look at a routed database.
