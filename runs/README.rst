@@ -272,3 +272,40 @@ so those columns read "not run" until then.
      - 65,975 V6.S markers in the grid, 4 M1.A.1; 3 LVS shorts
      - 5,929.6 (final)
      - 38,727 logic cells (final)
+   * - P7c-F
+     - ``fxm_partition``, P7b's route through the ECO stage's repair and
+       route, views with whole-outline obstructions
+     - 12439c8
+     - GDS, views, ``signoff run`` (OPEN)
+     - -80.7 at SS (sign-off)
+     - 510 endpoints, -6,509 (sign-off)
+     - -25.5 at FF, -34.0 in shift (sign-off)
+     - 0
+     - 0 router markers; drc passes
+     - 12,775 (final)
+     - 81,705 logic cells (final)
+   * - T9
+     - ``sungari_fxm``, abstract over the whole outline, M7 straps every
+       4.8 um, V6 cut pitch, ICGx4 gates, hold repair on the global route
+     - 12439c8
+     - global route, stopped in its second global route
+     - -10.2 after the tree; -1,446.1 at global route before repair, -903.6
+       after
+     - -1,339 after the tree
+     - -13.8 at FF after the tree (23 buffers)
+     - 0 after extra iterations
+     - not run
+     - not kept (T9b overwrote the report)
+     - not kept
+   * - T9b
+     - T9 with rail stacks two cuts wide
+     - 12439c8
+     - global route, stopped in its hold repair after 56 minutes
+     - -22.0 after the tree; -652.0 at global route before repair, -602.6
+       after
+     - -4,632 after the tree
+     - -33.3 at FF after the tree (635 buffers)
+     - 0 after extra iterations
+     - not run
+     - 4,599 (placed)
+     - 24,043 (placed)
