@@ -102,6 +102,49 @@ place_macro -macro_name [lindex $partitions 2] -location [list $west_x $south_y]
 place_macro -macro_name [lindex $partitions 3] -location [list $east_x $south_y] -orientation R0
 puts [format "floorplan: vertical channels %.3f um" [expr {$east_x - $west_x - $partition_width}]]
 
+# Keep rows out of the partition rows but for the west and east margins
+# The channels between partitions carry the north-edge wires and the lanes of partitions 1 and 3 (about
+# 540 wires at the north channel's mouth): rows there would bring rails, their via stacks to the M7
+# straps and cells, which took the tracks that the lanes need (run T9b). Rows under the partitions
+# serve nothing.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set partition_rows {}
+foreach y [list $south_y $north_y] {
+    lappend partition_rows [list [expr {round($y * $dbu)}] [expr {round(($y + $partition_height) * $dbu)}]]
+}
+set west_end [expr {round($west_x * $dbu)}]
+set east_start [expr {round(($east_x + $partition_width) * $dbu)}]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set inside 0
+    foreach range $partition_rows {
+        lassign $range low high
+        if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$west_end - $x0 >= $site_width} {
+        odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL [expr {($west_end - $x0) / $site_width}] $site_width
+    }
+    set start [expr {$x0 + $site_width * int(ceil(double($east_start - $x0) / $site_width))}]
+    if {$x1 - $start >= $site_width} {
+        odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($x1 - $start) / $site_width}] $site_width
+    }
+    incr trimmed
+}
+puts "floorplan: $trimmed rows beside the partitions kept to the west and east margins"
+
 # Place the table memories upright beside their lookup logic
 # Stream 0 has its memories in the west half, mirrored so that their pins face east toward the
 # lookup; stream 1 has them in the east half facing west.

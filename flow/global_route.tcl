@@ -8,9 +8,50 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 bar_cells
 
+# Layer names of a range such as M2-M7
+proc grt_layer_names {range} {
+    lassign [split $range -] first last
+    set names {}
+    for {set i [string range $first 1 end]} {$i <= [string range $last 1 end]} {incr i} {
+        lappend names M$i
+    }
+    return $names
+}
+
 # Route globally
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Give the channels between hard blocks a smaller adjustment where the level sets one
+# (channel_layer_adjustment): a channel and 10 um beyond each end, on every signal layer.
+if {[info exists channel_layer_adjustment]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $hard_blocks} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set channels 0
+    foreach west $boxes {
+        foreach east $boxes {
+            set gap [expr {[$east xMin] - [$west xMax]}]
+            set low [expr {max([$west yMin], [$east yMin])}]
+            set high [expr {min([$west yMax], [$east yMax])}]
+            if {$gap > 0 && $gap <= round(20 * $dbu) && $high > $low} {
+                set region [list [expr {double([$west xMax]) / $dbu}] [expr {double($low) / $dbu - 10}] \
+                    [expr {double([$east xMin]) / $dbu}] [expr {double($high) / $dbu + 10}]]
+                foreach layer [grt_layer_names $signal_layers] {
+                    set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_layer_adjustment
+                }
+                puts "global_route: channel $region at adjustment $channel_layer_adjustment"
+                incr channels
+            }
+        }
+    }
+}
+
 global_route -guide_file $out/6_grt.guide -congestion_iterations 50 \
     -congestion_report_file $out/reports/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

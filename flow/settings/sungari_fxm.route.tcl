@@ -22,8 +22,13 @@ set hold_margin 8
 
 # Global route
 set layer_adjustment 0.25
-# Repair hold on the global route, then route again from the start (flow/global_route.tcl)
-set grt_hold_repair 1
+# The channel between partitions 0 and 1 carries about 540 wires at its mouth, 70% of its vertical
+# tracks (specification, Floorplan); with a quarter of them taken off, the global route sent the lanes
+# of partition 1 back and forth through the mouth (run T9b).
+set channel_layer_adjustment 0.10
+# Repair hold on the global route, then route again from the start (flow/global_route.tcl). Off: in
+# run T9b it had not ended after 56 minutes.
+set grt_hold_repair 0
 
 # Detailed route
 set route_threads 8
