@@ -23,7 +23,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # Give the channels between hard blocks a smaller adjustment where the level sets one
-# (channel_layer_adjustment): a channel and 10 um beyond each end, on every signal layer.
+# (channel_layer_adjustment): a channel and 10 um beyond each end within the die, on every signal
+# layer.
 if {[info exists channel_layer_adjustment]} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -40,8 +41,11 @@ if {[info exists channel_layer_adjustment]} {
             set low [expr {max([$west yMin], [$east yMin])}]
             set high [expr {min([$west yMax], [$east yMax])}]
             if {$gap > 0 && $gap <= round(20 * $dbu) && $high > $low} {
-                set region [list [expr {double([$west xMax]) / $dbu}] [expr {double($low) / $dbu - 10}] \
-                    [expr {double([$east xMin]) / $dbu}] [expr {double($high) / $dbu + 10}]]
+                set die [$block getDieArea]
+                set region [list [expr {double([$west xMax]) / $dbu}] \
+                    [expr {max(double([$die yMin]) / $dbu, double($low) / $dbu - 10)}] \
+                    [expr {double([$east xMin]) / $dbu}] \
+                    [expr {min(double([$die yMax]) / $dbu, double($high) / $dbu + 10)}]]
                 foreach layer [grt_layer_names $signal_layers] {
                     set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_layer_adjustment
                 }
