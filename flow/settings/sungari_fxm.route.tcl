@@ -24,8 +24,9 @@ set hold_margin 8
 set layer_adjustment 0.25
 # The channel between partitions 0 and 1 carries about 540 wires at its mouth, 70% of its vertical
 # tracks (specification, Floorplan); with a quarter of them taken off, the global route sent the lanes
-# of partition 1 back and forth through the mouth (run T9b).
-set channel_layer_adjustment 0.10
+# of partition 1 back and forth through the mouth (run T9b). A smaller adjustment over the channels
+# (channel_layer_adjustment, flow/global_route.tcl) is not set: at 0.10 the router's resource table
+# read -1,424% to -2,366% of reduction on M2 and M4 to M7 (run T9c), which it cannot mean.
 # Repair hold on the global route, then route again from the start (flow/global_route.tcl). Off: in
 # run T9b it had not ended after 56 minutes.
 set grt_hold_repair 0
