@@ -215,13 +215,83 @@ had not ended after 56 minutes; it was stopped, and the stage with it.
          partitions 0 and 1, beside the SRAM groups and along the band's
          diagonal crossings
 
+T9c: no rows in the channels
+============================
+
+The specification counts about 245 north-edge wires and the 294 lanes of
+partition 1 at the north channel's mouth, 70% of its vertical tracks
+(specification, Floorplan). In T9b the channel also held rows: their rails,
+the via stacks from the rails to the M7 straps every 2.4 um, and 373 cells.
+T9c keeps rows beside the partitions only in the west and east margins (1,183
+rows trimmed; commit ae6d216), so the channels hold wires alone, and leaves
+the global route's hold repair off. The floorplan check passes 15 of 15 on its
+grid, and the top's feed points are unchanged.
+
+The tree stage needed 3,666 hold buffers this time (T9: 23, T9b: 635; the
+placements differ) and ended at -19.2 ps setup at SS (TNS -0.54 ns) with hold
+met at both corners, on 24,440 placed cells of 4,635.8 um2.
+
+A first global route also gave the channels (and 10 um beyond each end) a
+global route adjustment of 0.10 instead of 0.25 with
+``set_global_routing_region_adjustment``. Its region first reached past the
+die (GRT-0067, mended in commit 209121f), and then the router's
+resource table read nonsense for every layer but M3, so the start was stopped
+and the smaller adjustment left out:
+
+.. code-block:: text
+
+   M2         Horizontal    2520118      38411868          -1424.21%
+   M3         Vertical      3089687       2253293          27.07%
+   M7         Vertical      1538215      37935452          -2366.20%
+
+Without it, the global route again needed extra iterations, and then ended
+without overflow on 981,922 um (T8: 982,167 um). The lanes of partition 1 are
+gone from the worst paths; what is left before repair is T8's picture, the
+stream ready path into the output entries of merge 0 and the beat registers
+behind ``u_merge1``'s gate:
+
+.. code-block:: text
+
+   Layer  Resource  Demand   Usage
+   M3     2280151   460524   20.20%
+   M5     1759642   293141   16.66%
+   M7     1050077    50184    4.78%
+   corner ss
+   u_merge0.u_output.held.main_inverse[495]_reg/D (SDFHx1_ASAP7_75t_L) 1557.7 1652.7  -95.0 (VIOLATED)
+   u_merge1.merge_beat[11]_reg/D (SDFHx1_ASAP7_75t_L)  894.8  838.6  -56.2 (VIOLATED)
+   corner ff
+   u_merge1.merge_beat[11]_reg/D (SDFHx1_ASAP7_75t_L)  602.2  538.4  -63.8 (VIOLATED)
+
+Setup repair on the global route (14 buffers, 103 resized cells, 1 clone)
+then read +0.7 ps, and after the incremental route of its changes the stage's
+report reads:
+
+.. code-block:: text
+
+   corner ss
+   stream0_data[298] (output)           1236.9 1272.6  -35.7 (VIOLATED)
+   u_merge1.merge_beat[159]_reg/D (SDFHx1_ASAP7_75t_L)  852.2  843.8   -8.5 (VIOLATED)
+   corner ff
+   u_merge1.merge_beat[151]_reg/SI (SDFHx1_ASAP7_75t_L)  570.6  540.0  -30.6 (VIOLATED)
+   tns max -384.44
+   wns max -35.72
+
+with no overflow. Against T8 at the same point (setup -73.7 ps, TNS -28.1 ns,
+hold -69.4 ps) this is the first top global route near enough to route in
+detail; its detailed route was started after this record was written.
+
+.. image:: T9c_congestion.png
+   :width: 300
+   :alt: Global route usage of M2 and M3 in T9c after repair, darker where
+         fuller: a smaller hot spot at the north channel's mouth, the hottest
+         bins beside the SRAM groups and along the band's diagonal crossing
+
 What comes next
 ===============
 
-1. Give the lanes of partition 1 and 3 room at the channel mouths (for
-   example fewer rows and rail stacks in the channels, or a smaller global
-   route adjustment there), and route the top again (T9c) once they meet at
-   global route.
+1. Route T9c in detail, then its ECO stage on the final partition views
+   (P7c-F) and sign-off; the beat registers behind ``u_merge1``'s gate still
+   come late at global route (hold -30.6 ps at FF after repair).
 2. Find why net ``_033863_`` stops the second ECO round, and run it on the
    partition from P7c-F's extraction.
 3. The top's hold repair on the global route had not ended after 56 minutes

@@ -309,3 +309,16 @@ so those columns read "not run" until then.
      - not run
      - 4,599 (placed)
      - 24,043 (placed)
+   * - T9c
+     - T9b without rows in the channels or under the partitions, hold repair
+       on the global route off
+     - 12439c8
+     - global route
+     - -19.2 after the tree; -95.0 at global route before repair, -35.7 after
+     - -541 after the tree; -384 at global route after repair
+     - met after the tree (3,666 buffers); -8.5 at SS and -30.6 at FF at
+       global route after repair
+     - 0 after extra iterations
+     - not run
+     - 4,636 (placed)
+     - 24,440 (placed)
