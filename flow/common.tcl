@@ -48,6 +48,18 @@ proc read_constraints {mode} {
     }
 }
 
+# Global route adjustments
+# Each signal layer loses layer_adjustment of its tracks to the global route, and a layer named in
+# layer_adjustments (layer and fraction pairs) its own fraction.
+proc set_layer_adjustments {} {
+    set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+    if {[info exists ::layer_adjustments]} {
+        foreach {layer fraction} $::layer_adjustments {
+            set_global_routing_layer_adjustment $layer $fraction
+        }
+    }
+}
+
 # Write a report file and echo it
 proc report_to {name command} {
     set file $::out/reports/$name

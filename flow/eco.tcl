@@ -26,6 +26,7 @@ read_constraints func
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_layer_adjustments
 bar_cells
 set block [ord::get_db_block]
 

@@ -20,7 +20,7 @@ proc grt_layer_names {range} {
 
 # Route globally
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_layer_adjustments
 
 # Give the channels between hard blocks a smaller adjustment where the level sets one
 # (channel_layer_adjustment): a channel and 10 um beyond each end within the die, on every signal

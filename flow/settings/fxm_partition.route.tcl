@@ -23,8 +23,14 @@ set hold_buffer_percent 50
 set hold_margin 8
 
 # Global route
-# The platform takes a quarter of each layer's tracks off for the detailed router.
+# The platform takes a quarter of each layer's tracks off for the detailed router. M2 and M3 lose
+# more: in run P7b the global route filled 52.6% of M2 and 57.9% of M3 against 25 to 38% on M4 to
+# M6, and the detailed route's first pass left 56,562 violations, most of them on M2 (19,089
+# end-of-line keep-outs and 4,950 shorts), and took 4 hours 28 minutes to end clean. With fewer
+# tracks offered there, the global route lifts more of its wires to M4 to M6 and leaves M2 and M3
+# to the cells' pins.
 set layer_adjustment 0.25
+set layer_adjustments {M2 0.45 M3 0.35}
 
 # Detailed route
 # Ten threads: the partition's route is the longest stage of the whole build, and the top's stages
