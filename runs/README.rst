@@ -322,3 +322,27 @@ so those columns read "not run" until then.
      - not run
      - 4,636 (placed)
      - 24,440 (placed)
+   * - P8
+     - ``fxm_partition`` rebuilt, global route adjustments of 0.45 on M2 and
+       0.35 on M3
+     - 12439c8
+     - detailed route, stopped in its second pass
+     - -29.6 after the tree; -118.5 at global route after repair
+     - -631 after the tree; -7,562 at global route after repair
+     - -51.1 at SS and FF at global route, left to the ECO stage
+     - 0
+     - 47,320 after the first pass
+     - not kept
+     - not kept
+   * - T9d
+     - ``sungari_fxm`` rebuilt on T9c's flow
+     - 12439c8
+     - global route
+     - -19.2 after the tree; -51.0 at global route after repair
+     - -541 after the tree; -813 at global route after repair
+     - met after the tree (3,666 buffers); -17.0 at SS and -30.8 at FF at
+       global route after repair
+     - 0
+     - not run
+     - not kept
+     - not kept
