@@ -14,7 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Cap the passes on request
 # ROUTE_ITERATIONS caps the router's passes for a quick look at a dirty route.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $iterations -verbose 1
+# A marker report after each pass shows where the route struggles while it still runs
+# (scripts/route_markers.py draws one).
+detailed_route -output_drc $out/reports/6_route_drc.rpt -droute_end_iter $iterations -verbose 1 \
+    -drc_report_iter_step 1
 
 # Keep the routed database ahead of the fill
 # The route takes hours, and a fault in a later step would otherwise lose it.
