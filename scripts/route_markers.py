@@ -2,8 +2,8 @@
 # Where the detailed router's markers lie
 # python3 scripts/route_markers.py DRC_REPORT OUT.png WIDTH_UM HEIGHT_UM
 # Reads a marker report of detailed_route (-output_drc, or one of its per-pass reports), prints the
-# markers by type and layer and the densest 10 um bins, and draws one pixel a micron: white where
-# there is none, through yellow and red to black at 20 markers or more.
+# markers by type and layer and the densest 10 um bins, and draws each square micron four pixels
+# wide: white where there is none, through yellow and red to black at 20 markers or more.
 import re
 import sys
 from collections import Counter
@@ -72,9 +72,12 @@ def main():
     outside = [m for m in markers if not (0 <= m[2] < width and 0 <= m[3] < height)]
     if outside:
         sys.exit(f"route_markers: {len(outside)} markers lie outside {width - 1} x {height - 1} um")
-    pixels = [[channel for x in range(width) for channel in colour(grid[(x, y)])]
-              for y in reversed(range(height))]
-    write_png(out, width, height, pixels)
+    scale = 4
+    pixels = []
+    for y in reversed(range(height)):
+        line = [channel for x in range(width) for channel in colour(grid[(x, y)]) * scale]
+        pixels.extend([line] * scale)
+    write_png(out, width * scale, height * scale, pixels)
     print(f"route_markers: wrote {out}")
 
 
