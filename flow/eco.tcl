@@ -94,6 +94,14 @@ if {!$resume} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
 
+    # Name a cell without its threshold flavour
+    # The three flavours of a cell share every pin and obstruction shape but the implant layers, so a
+    # flavour swap keeps the cell's place and wires.
+    proc cell_kind {master} {
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} kind
+        return $kind
+    }
+
     # Note each cell's master and place
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -190,7 +198,8 @@ if {!$resume} {
         set padded 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[dict exists $before $name] &&
+                [cell_kind [lindex [dict get $before $name] 0]] eq [cell_kind [[$inst getMaster] getName]]} {
                 if {[$inst getPlacementStatus] eq "PLACED"} {
                     $inst setPlacementStatus LOCKED
                     lappend locked $inst
@@ -211,11 +220,20 @@ if {!$resume} {
 
     # Strip the wires of every net whose pins changed or moved
     set touched [dict create]
+    set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} {
             continue
+        }
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location orient
+            if {[cell_kind $master] eq [cell_kind [lindex $now 0]] && $location eq [lindex $now 1] &&
+                $orient eq [lindex $now 2]} {
+                incr swapped
+                continue
+            }
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -237,7 +255,7 @@ if {!$resume} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: $changed_nets changed nets to route again"
+    puts "eco: $swapped flavour swaps keep their wires, $changed_nets changed nets to route again"
     global_route -end_incremental
 }
 
