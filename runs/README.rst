@@ -346,3 +346,29 @@ so those columns read "not run" until then.
      - not run
      - not kept
      - not kept
+   * - P9
+     - ``fxm_partition`` rebuilt by make on a new machine (P8's flow)
+     - 12439c8
+     - detailed route clean; ECO route running at this record
+     - -118.5 at global route after repair; -1.7 in the ECO's repair on the
+       route's extraction
+     - -7,562 at global route after repair
+     - -51.1 at SS and FF at global route; -10.6 at FF in the ECO's repair
+       (1,648 buffers)
+     - 0
+     - 0 after six passes (2 h 16 min); ECO route 18,089 after its first
+       pass, 3,343 after its second
+     - not kept
+     - not kept
+   * - T10
+     - ``sungari_fxm`` rebuilt by make on T9c's flow
+     - 12439c8
+     - global route
+     - -19.2 after the tree; -36.2 at global route after repair
+     - -541 after the tree; -400 at global route after repair
+     - met after the tree (3,666 buffers); -10.3 at SS and -35.3 at FF at
+       global route after repair
+     - 0
+     - not run
+     - not kept
+     - not kept
