@@ -269,8 +269,15 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)}
 
 # Route the changed nets and fill again
 # Skip the router when the repair changed nothing, since a full pass takes minutes.
-# The ECO routes on six threads, so that the other level's route can run beside it in memory.
-set_thread_count 6
+# The ECO routes on six threads, so that the other level's route can run beside it in memory, or on
+# ECO_THREADS threads when it runs alone; a run record names the count, since the router's result
+# depends on it.
+set eco_threads 6
+if {[info exists ::env(ECO_THREADS)]} {
+    set eco_threads $::env(ECO_THREADS)
+}
+puts "eco: routing on $eco_threads threads"
+set_thread_count $eco_threads
 if {$resume || [dict size $touched] > 0} {
     if {[catch {detailed_route -output_drc $out/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
         # A pin without access point (DRT-1231): save the database and stop with code 3, so that make
