@@ -363,12 +363,25 @@ so those columns read "not run" until then.
    * - T10
      - ``sungari_fxm`` rebuilt by make on T9c's flow
      - 12439c8
-     - global route
+     - detailed route (35 min, seven passes)
      - -19.2 after the tree; -36.2 at global route after repair
      - -541 after the tree; -400 at global route after repair
      - met after the tree (3,666 buffers); -10.3 at SS and -35.3 at FF at
        global route after repair
      - 0
-     - not run
+     - 0 router markers
      - not kept
      - not kept
+   * - P9-F
+     - ``fxm_partition``, P9's route through the ECO stage (flavour swaps keep
+       their wires, route on twelve threads), outputs, views and sign-off
+     - 12439c8
+     - GDS, views, ``signoff run`` (OPEN)
+     - -1.7 in the ECO's repair; -82.4 at SS (sign-off)
+     - 715 endpoints, -20,250 (sign-off)
+     - -10.6 at FF in the ECO's repair (1,648 buffers); -9.6 at FF in func,
+       -33.4 in shift (sign-off)
+     - 0
+     - 0 router markers after a stop (DRT-1231) and a second start; drc passes
+     - 12,894 (final)
+     - 68,245 logic cells, 82,932 placed (final)
