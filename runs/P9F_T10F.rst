@@ -111,11 +111,11 @@ and an AO221 below; no cell of the ECO's repair touches it. Why its pin loses
 its access point only in the ECO route's third pass was not found. A start
 after a stop routes the changed nets from the beginning again, since the
 saved database does not hold the stopped route's wires, so each stop costs
-about 40 minutes.
+about 45 minutes (the first start ran 46 minutes).
 
 The route then ended clean in three more passes (102, 13, 0), 1 hour 12
-minutes after its start and 2 hours 34 minutes after the ECO stage began,
-at a peak of 35.9 GB:
+minutes after its second start, at a peak of 35.9 GB. Both starts together
+took 2 hours 5 minutes, and the repair before them 6 minutes:
 
 .. code-block:: text
 
@@ -244,5 +244,63 @@ without access point, as the partition's had:
    eco: 1 cells named by the router moved, 3 nets on them to route again
 
 Its second start was stopped after eight minutes and started again on twelve
-threads, which the partition's route had left free; it left 16,790 markers
-after its first pass, 4,475 after its second and 3,328 after its third.
+threads, which the partition's route had left free. That start passed the
+stop's point but did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Markers after it
+     - 16,790
+     - 4,475
+     - 3,328
+     - 2,668
+     - 2,425
+     - 2,375
+     - 2,312
+     - 2,250
+   * - Time
+     - 11 min
+     - 11 min
+     - 4 min
+     - 8 min
+     - 8 min
+     - 8 min
+     - 7 min
+     - 7 min
+
+From the fifth pass on each pass removed about 60 markers, against the partition's 2,150
+to 102 to 13 to 0, so the route was stopped after eight passes and an hour,
+with no final database; the router writes its marker report only at its
+end, so where the 2,250 markers lie is not known. The top's first detailed
+route had ended clean in seven passes. What sets this ECO route apart is the
+repair's size: about 4,500 new hold buffers among the merge registers, set
+in by a legalization that moved cells up to 58.3 um and 8,383 nets to route
+again, against 3,300 in the larger partition. The top's outputs, views,
+sign-off, flat timing and target checks were therefore not run on T10; the
+top's sign-off figures remain T8-F's.
+
+Next steps that these runs point to
+===================================
+
+- The top's hold belongs before its detailed route: the buffers that the ECO
+  stage added should be laid by the tree or the global route stage
+  (``grt_hold_repair`` is on at the top since T9c and left -35.3 ps at FF),
+  or the clock branches of the output entries and merge beat registers
+  should start nearer each other, so that far fewer buffers are needed.
+- The ECO route should write a marker report after each pass
+  (``-drc_report_iter_step``, as the detailed route does since commit
+  711b966), so that a stalled ECO route can be read.
+- The partition's second ECO round needs a first round without clones or a
+  repair that does not build trees from the incremental global route.
+- The router stop (DRT-1231) at the start of the third pass of both levels'
+  ECO routes is to be found, since each costs two passes.

@@ -385,3 +385,15 @@ so those columns read "not run" until then.
      - 0 router markers after a stop (DRT-1231) and a second start; drc passes
      - 12,894 (final)
      - 68,245 logic cells, 82,932 placed (final)
+   * - T10-F
+     - ``sungari_fxm``, T10's route through the ECO stage on P9-F's views
+     - 12439c8
+     - ECO route stopped, not converging
+     - -24.8 before the ECO's repair, met after it (estimated)
+     - -1,620 before the ECO's repair, 0 after it (estimated)
+     - -43.4 at FF before the ECO's repair, -39.1 after it (about 4,500
+       buffers, RSZ-0064)
+     - 0
+     - ECO route 16,790 after its first pass, 2,250 after its eighth
+     - not written
+     - not written
