@@ -62,7 +62,7 @@ build/%/6_route.stamp: build/%/6_grt.odb FORCE
 	@$(STAMP) $@ flow/detail_route.tcl $(ROUTE_SETTINGS) build/$*/6_grt.odb
 
 build/%/7_final.stamp: build/%/6_route.odb build/%/6_route.spef FORCE
-	@$(STAMP) $@ flow/eco.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/6_route.odb build/$*/6_route.spef \
+	@$(STAMP) $@ flow/eco.tcl flow/names.tcl $(ROUTE_SETTINGS) constraints/$*.func.sdc build/$*/6_route.odb build/$*/6_route.spef \
 		$(BLOCK_VIEWS_$*) $(IMPL_VIEWS_$*)
 
 build/%/7_outputs.stamp: build/%/7_final.odb FORCE
@@ -166,7 +166,7 @@ build/fxm_partition/reports/6_route.png: build/fxm_partition/6_route.odb scripts
 build/%/6_route.odb: build/%/6_route.stamp
 	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/6_route.log flow/detail_route.tcl
 
-build/%/6_route.spef: build/%/6_route.odb flow/extract.tcl
+build/%/6_route.spef: build/%/6_route.odb flow/extract.tcl flow/names.tcl
 	DESIGN=$* STAGE=6_route $(OPENROAD) -log build/$*/logs/6_extract.log flow/extract.tcl
 
 # Timing ECO on the extracted route

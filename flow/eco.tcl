@@ -17,6 +17,9 @@ if {$resume} {
     file delete -force $retry_db
     read_db $out/$input_stage.odb
 }
+# Name cells apart from nets as the extraction did, before its SPEF is read
+source flow/names.tcl
+puts "eco: [rename_cells_apart_from_nets [ord::get_db_block]] cells renamed apart from their nets"
 # Each corner reads the extracted wires for itself, so that hold at FF is timed on them too
 foreach corner {ss ff} {
     read_spef -corner $corner $out/$input_stage.spef
@@ -183,13 +186,32 @@ if {!$resume} {
     # clean-up above, for a quick look at a routed database.
     global_route -start_incremental
     if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+        # Repair slew and load with the scan ports free
+        # Held at 0 by the functional constraints, the scan inputs' nets count as constants, which
+        # repair_design leaves alone: the top's long scan_in wires to the partitions kept slews up to
+        # 0.78 ns and loads up to 136 fF in sign-off (run T10-F2), whose limits are 0.32 ns and
+        # 92 fF in both modes.
+        set scan_ports [get_ports {scan_in[*] scan_en test_mode}]
+        unset_case_analysis $scan_ports
         repair_design
-        repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
-        set scan_controls [get_ports {scan_en test_mode}]
-        unset_case_analysis $scan_controls
-        repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
-            -max_buffer_percent $hold_buffer_percent
-        set_case_analysis 0 $scan_controls
+        set_case_analysis 0 $scan_ports
+
+        # Repair setup with the level's ECO margin (eco_setup_margin), if it sets one
+        set eco_margin $setup_margin
+        if {[info exists eco_setup_margin]} {
+            set eco_margin $eco_setup_margin
+        }
+        repair_timing -setup -setup_margin $eco_margin -max_utilization [expr {100 * $max_utilization}]
+        # A level may leave hold to sign-off's list (eco_hold_repair 0), with its reason in its settings
+        if {![info exists eco_hold_repair] || $eco_hold_repair} {
+            set scan_controls [get_ports {scan_en test_mode}]
+            unset_case_analysis $scan_controls
+            repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}] \
+                -max_buffer_percent $hold_buffer_percent
+            set_case_analysis 0 $scan_controls
+        } else {
+            puts "eco: hold repair off (eco_hold_repair 0)"
+        }
 
         # Legalize with the routed cells held, so that only new and resized cells move
         # Each new or resized cell keeps one site free on either side. Abutting a routed flop, a new hold
@@ -301,19 +323,6 @@ foreach flavor $vt_flavors {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-# Rename cells that share a name with a net
-# The clock tree stage names its SRAM and gate delay buffers after their output nets, and a SPEF
-# reader then takes the net's internal nodes (gate_delay_27:16) for pins of the cell.
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        $inst rename ${name}_cell
-        incr renamed
-    }
-}
-puts "eco: $renamed cells renamed apart from their nets"
 
 write_db $out/7_final.odb
 write_def $out/7_final.def

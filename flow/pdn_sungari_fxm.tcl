@@ -35,8 +35,10 @@ define_pdn_grid -name sensor -macro -cells thermal_sensor -halo {0 0 0 0}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Reach the memory supply bars on M4
+# Space the cuts 78 nm apart here too: with pdngen's default arrays the stacks over the six memories
+# left 11,536 V6 spacing markers in run T10-F2.
 define_pdn_grid -name memories -macro -cells fakeram_256x128 -halo {0 0 0 0}
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -18,10 +18,10 @@ reason = "Stream 0 carries partitions 0 and 2 and stream 1 partitions 1 and 3, a
 # port and configuration engine, Sensor).
 [[crossing]]
 scheme = "other"
-from = ["request_data[*]_reg", "u_sensor_capture.u_toggle_sync.data_in[0]_reg"]
+from = ["request_data[*]_reg", "sensor_held_word[*]_reg"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "These flops end the scan chains of reg_clk and sensor_clk; scan_out is defined only in shift, and func cuts its setup check (interface, Top ports)"
+reason = "These flops end the scan chains of reg_clk and sensor_clk, as the placement stage stitches them (reports/scan_chains.txt); scan_out is defined only in shift, and func cuts its setup check (interface, Top ports)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -27,9 +27,27 @@ set layer_adjustment 0.25
 # of partition 1 back and forth through the mouth (run T9b). A smaller adjustment over the channels
 # (channel_layer_adjustment, flow/global_route.tcl) is not set: at 0.10 the router's resource table
 # read -1,424% to -2,366% of reduction on M2 and M4 to M7 (run T9c), which it cannot mean.
-# Repair hold on the global route, then route again from the start (flow/global_route.tcl). Off: in
-# run T9b it had not ended after 56 minutes.
+# Repair hold on the global route, then route again from the start (flow/global_route.tcl). Off. In
+# run T9b, with setup at -602.6 ps, it had not ended after 56 minutes. In run T11 it met hold on the
+# first global route (1,517 endpoints, +8.0 ps at FF) in under ten minutes, but the second global
+# route, from the start, read -38.6 ps again (setup -54.7 ps at SS against -10.2 ps before it). Its
+# worst is a scan link between two output registers of stream 1 whose capturing leaf buffer, fed
+# across a table memory, took 78 ps at FF against 24 ps for the launching one.
 set grt_hold_repair 0
+
+# Leave hold to sign-off's list at the ECO stage
+# The output stage of stream 1 sits in the 10 um gaps between the stream-1 table memories, on
+# register tree leaves whose clock crosses a memory and comes 120 to 130 ps after the gated branches
+# that feed those registers (run T10-F, at FF). The ECO stage's hold repair put about 4,500 buffers
+# in, legalized cells up to 58.3 um away, and its route stalled near 2,250 markers. Until the
+# floorplan keeps that stage out of the gaps, the ECO repairs slew and setup alone, and sign-off lists
+# hold.
+set eco_hold_repair 0
+
+# Setup margin of the ECO stage's repair, in ps
+# On T10's extraction the repair read +0.5 ps; sign-off of the routed result read -4.9 ps on 16
+# endpoints (stream0_ready into the output entry of stream 0, run T10-F2).
+set eco_setup_margin 10
 
 # Detailed route
 set route_threads 8
