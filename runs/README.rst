@@ -397,3 +397,57 @@ so those columns read "not run" until then.
      - ECO route 16,790 after its first pass, 2,250 after its eighth
      - not written
      - not written
+   * - T11
+     - ``sungari_fxm``, T10's tree stage again with hold repair on the global
+       route (``grt_hold_repair 1`` on commit cbf7bd1, not kept)
+     - 12439c8
+     - global route (56 min), not routed
+     - -10.2 after repair on the first global route; -54.7 at SS after the
+       second
+     - -199 after repair; -3,800 after the second global route
+     - -23.0 at FF met with 324 buffers on the first global route; -38.6 at
+       FF after the second
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - T11b
+     - ``sungari_fxm``, trial floorplan on commit cbf7bd1 with the east
+       memory group 36 um in from the east margin (not kept)
+     - 12439c8
+     - global route
+     - -12.4 after the tree; -141.0 at global route after repair
+     - -64,793 at global route
+     - met after the tree (1,456 buffers); -27.1 at FF at global route
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - T10-F2
+     - ``sungari_fxm``, T10's route through the ECO stage of commit 6578a12
+       without its scan port and margin changes and without hold repair
+       (``eco_hold_repair 0``), outputs, views and sign-off
+     - 12439c8
+     - GDS, views, ``signoff run`` (FAIL)
+     - +0.5 in the ECO's repair; -4.9 at SS (sign-off, 16 endpoints)
+     - -48 (sign-off)
+     - -41.9 at FF, 1,148 endpoints (sign-off)
+     - 0
+     - 0 router markers (80 nets, five passes); 11,536 V6 spacing markers
+       (sign-off)
+     - see T10-F3
+     - see T10-F3
+   * - T10-F3
+     - ``sungari_fxm``, T10's route through the ECO stage of commit 6578a12
+       (scan ports free for repair_design, setup margin 10 ps, no hold
+       repair), outputs, views and sign-off
+     - 12439c8
+     - GDS, views, ``signoff run`` (FAIL)
+     - +2.2 in the ECO's repair; -1.4 at SS (sign-off, 3 endpoints)
+     - -3 (sign-off)
+     - -41.9 at FF, 1,154 endpoints; -35.9 at SS, 264 (sign-off)
+     - 0
+     - 0 router markers (309 nets, five passes); 11,536 V6 spacing markers
+       (sign-off)
+     - 5,597 (final)
+     - 17,917 at synthesis

@@ -19,17 +19,17 @@ sungari_fxm,bench_lane_blocks_per_cycle,4
 sungari_fxm,bench_lookup_latency_cycles,8
 sungari_fxm,bench_lookups_per_cycle,1
 sungari_fxm,bench_stream_beats_per_cycle,1
-sungari_fxm,cell_area_um2,5929.6
+sungari_fxm,cell_area_um2,5597.33
 sungari_fxm,core_area_um2,176389
 sungari_fxm,die_area_um2,178270
 sungari_fxm,die_aspect,1.50005
 sungari_fxm,excepted_endpoints,476
 sungari_fxm,exceptions,22
-sungari_fxm,hold_slack_ns,-0.068865
+sungari_fxm,hold_slack_ns,-0.041877
 sungari_fxm,max_delays_ns,0.8888
 sungari_fxm,period_ns,0.8888
-sungari_fxm,power_mw,72.9669
-sungari_fxm,setup_slack_ns,-0.059023
+sungari_fxm,power_mw,485.98
+sungari_fxm,setup_slack_ns,-0.001391
 sungari_fxm,synth_cells,17917
 sungari_fxm,timed_endpoints,35959
-sungari_fxm,wire_length_um,911214
+sungari_fxm,wire_length_um,909989
