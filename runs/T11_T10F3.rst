@@ -344,6 +344,8 @@ Next
    too.
 4. The partition's ECO stage again on the new flow (renamed cells), and its
    second round, which stops on RSZ-0074 even after a fresh global route of
-   the final database (tried on P9-F: the same net of a first-round clone,
-   "found route to 1 pins, expected 25").
+   the final database (tried on P9-F in a build folder of its own, with a
+   full ``global_route`` ahead of the stage's incremental start, not kept:
+   the same net of a first-round clone, "found route to 1 pins, expected
+   25").
 5. The top's IR drop at the partitions (1.61% and 1.85%) and the levels' sum.
