@@ -296,8 +296,18 @@ The four pending rows that nothing fails under (the GDS's shorts, the
 abstract of the tree stage, M1 area, the route markers at the sensor) are
 removed from signoff/pending. The items of lvs, macros and routing besides
 those rows passed, and drc's other failing item is the V6 spacing, which is
-pending; no run has been made since the rows were removed. The remaining
-misses each have a row in signoff/pending.
+pending. With the rows removed, ``signoff run signoff/sungari_fxm.toml -j 10
+--only lvs,macros,routing`` on T10-F3's layout (its own output folder) passed
+all three in 27 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 831 s
+   PASS  macros       15 of 15 items passed, 1549 s
+   PASS  routing      6 of 6 items passed, 1611 s
+
+drc has not run again; its M1.A.1 row is gone and its V6 item has a row. The
+remaining misses each have a row in signoff/pending.
 
 The project's own checks on the final layouts:
 
