@@ -46,8 +46,8 @@ P4 are the partition placement runs on the current RTL, S1 the synthesis at
        copy per cycle, slots 38 and 39 of the old round go through the new
        calendar and 16 bytes reach the wrong client without error.
      - serious
-     - The copy is chosen per lane, and lanes from the slot-0 lane onward use
-       the next copy.
+     - The copy is chosen per lane, and lanes from the first valid slot-0
+       lane onward use the next copy.
      - ``switch``, passing
    * - R4
      - Sixteen 12.5G clients with 8 rows each and stream ready low for 400

@@ -54,7 +54,7 @@ Top ports
      - in
      - 1
      - async
-     - Register port reset, active low
+     - Register port reset, active low, at least 4 ``reg_clk`` cycles long
    * - ``sensor_clk``
      - in
      - 1
@@ -64,7 +64,8 @@ Top ports
      - in
      - 1
      - async
-     - Sensor interface reset, active low
+     - Sensor interface reset, active low, at least 4 ``sensor_clk`` cycles
+       long, with ``sensor_clk`` running
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -293,6 +294,10 @@ entry, in the calendar copy used for its lane, is disabled or names a client of
 
 The sync header is ``block[1:0]``, and payload byte *k* is ``block[2+8k +: 8]``
 for *k* from 0 to 7. In a control block, payload byte 0 is the block type.
+On the line, ``block[1]`` is the first bit of the sync header and ``block[0]``
+the second. The payload follows from ``block[2]``, bit 0 of byte 0, upward.
+``2'b01`` is therefore the data header 01 of IEEE 802.3 clause 49, and
+``2'b10`` the control header 10.
 
 .. list-table:: 64b/66b classes
    :header-rows: 1
@@ -670,7 +675,8 @@ resource, and the outcome. Where the order is free, the table says so.
    * - Slot 0 on a valid lane whose entry is disabled
      - A pending switch is made in that cycle. Only the slot number counts.
    * - Calendar switch and a client that loses all its slots
-     - Lanes before the slot-0 lane use the old copy. In the ``CLIENTS``
+     - Lanes before the first valid slot-0 lane use the old copy. In the
+       ``CLIENTS``
        cycles after the switch cycle the clients are checked one per cycle in
        increasing number against the copy active in that cycle. A client with
        no enabled slot that is inside a packet and not dropping has its packet
@@ -694,9 +700,11 @@ resource, and the outcome. Where the order is free, the table says so.
        released a fixed ``READY_DELAY`` after it completes.
    * - ``REGION[c]`` write while client *c* runs
      - Client *c* is flushed in the cycle after the write. Its open packet
-       ends without any further beat and without a count, its blocks in the
-       flush cycle are discarded, and it is outside a packet until its next
-       start block. Its rows not yet read from the banks are discarded,
+       ends without any further beat and without a count, and it is outside a
+       packet until its next start block. For a write transferred at edge *x*,
+       the client's blocks that the lane register captures at edge *x* - 3 are
+       discarded. Earlier blocks belong to the old packet and region, and
+       blocks captured at *x* - 2 or later belong to the new region. Its rows not yet read from the banks are discarded,
        including rows still in the ready delay and a row that the reader has
        picked but not yet read. A packet that was partly delivered therefore
        has no end beat on the stream. Rows already read from the banks are
@@ -756,6 +764,10 @@ running. The partitions' pipeline registers carry no reset and are cleared
 only while the reset lasts. The reset synchronizer and the top's reset register
 delay the reset at the partition but do not shorten it.
 
+Each reset acts through a two-flop synchronizer, so the outputs of its domain
+can still change at the first two edges of its clock after the reset falls, and
+reach their reset values by the fourth.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 28 28
@@ -770,8 +782,11 @@ delay the reset at the partition but do not shorten it.
        After the reset the table is cleared (256 cycles).
      - Waits with ``reg_ack`` low. It is performed after the reset and the
        clear, about 260 ``clk`` cycles after ``rst_n`` rises, and acknowledged
-       once. A request in flight at the reset is performed again after the
-       clear.
+       once. A request counts as in flight until ``reg_ack`` rises. The engine
+       can still finish a request in the first 3 ``clk`` cycles of the reset.
+       Its ``reg_ack`` then rises up to 4 ``reg_clk`` cycles after ``rst_n``
+       falls, and the reset clears its result. Every other request in flight
+       is performed again after the clear and acknowledged once.
      - Performed after the clear and acknowledged, on the reset state.
        ``SENSOR`` shows a reading with bit 31 set if ``sensor_clk`` runs and
        its domain is out of reset, because a reading arrives within 163 ns.

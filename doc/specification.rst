@@ -151,8 +151,8 @@ The calendar has two copies, A and B, of 40 entries, each holding a client
 number and an enable. You prepare the idle copy and then write ``CAL_CTRL``,
 which sets the next copy and a pending flag. The switch takes effect at the
 calendar stage in the first cycle in which a valid lane carries slot 0 while
-the switch is pending. In that cycle the lanes from the slot-0 lane onward use
-the next copy and the lanes before it the active copy. The next copy then
+the switch is pending. In that cycle the lanes from the first valid slot-0 lane
+onward use the next copy and the lanes before it the active copy. The next copy then
 becomes active and the pending flag clears.
 
 The copy is chosen per lane because at 206 Gb/s slot 0 arrives on any lane. A
@@ -558,9 +558,12 @@ behind it is in reset.
 registered ``rst_n`` of each partition. Stream and metadata valids are low
 throughout. When the reset ends the engine clears the table and only then
 accepts register requests, so a request made during or just after the core
-reset is performed on the cleared state. A request that was in flight is
-taken again from the front end's request level after the clear, then
-performed and acknowledged once.
+reset is performed on the cleared state. A request counts as in flight until
+``reg_ack`` rises. The engine can still finish a request in the first 3
+``clk`` cycles of the reset. Its ``reg_ack`` then rises up to 4 ``reg_clk``
+cycles after ``rst_n`` falls, and the reset clears its result. Every other
+request in flight is taken again from the front end's request level after the
+clear, then performed and acknowledged once.
 
 ``reg_rst_n`` resets only the front end. ``reg_ack`` is low. A request in
 flight is finished by the engine from its copy and its acknowledge is not
