@@ -59,6 +59,13 @@ if {[info exists channel_layer_adjustment]} {
 global_route -guide_file $out/6_grt.guide -congestion_iterations 50 \
     -congestion_report_file $out/reports/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed estimate
+# Their port budgets count from the register clock pin nearest the mean clock arrival, chosen as the
+# constraints are read; read above, before any wire, the choice is made on clock nets without wires,
+# as the ECO stage's was until it read them after the extracted wires (run T15-E).
+read_constraints func
+set_propagated_clock [all_clocks]
 report_to 6_grt_before_repair.txt {
     report_corners {SS FF}
 }
