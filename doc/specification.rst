@@ -570,8 +570,10 @@ flight is finished by the engine from its copy and its acknowledge is not
 reported. New requests wait for the refill rule above.
 
 ``sensor_rst_n`` resets only the sensor interface. ``sensor_alarm`` is low, and
-the core keeps the last captured reading. The held word is not reset, so the
-toggle edge that a reset can cause captures the same value again.
+the core keeps the last captured reading. The toggle has no reset and flips
+only when a new word is held, so a reset makes no toggle edge and the core
+captures only new readings. From power-up the toggle holds a random value
+until the first held word.
 
 The outcome of an access in and just after each reset is listed in the
 interface description.

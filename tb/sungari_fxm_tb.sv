@@ -2749,6 +2749,101 @@ module sungari_fxm_tb;
       register_expect(SENSOR, {1'b1, 14'd0, alarm, 6'd0, reading}, 32'hFFFF_FFFF, what);
     endtask
 
+    // SENSOR word of a reading that has arrived
+    function logic [31:0] sensor_word(input logic [9:0] reading);
+      return {1'b1, 14'd0, reading[0], 6'd0, reading};
+    endfunction
+
+    // Expect no reading after a core reset that found the sensor domain in reset.
+    // A word of 0 for allowed means that no reading may arrive at all.
+    task expect_sensor_empty(input logic [31:0] stale, input logic [31:0] allowed, input string what);
+      logic [31:0] value;
+      register_read(SENSOR, value);
+      if (value === 32'd0)
+        return;
+      if (allowed[31] && value === allowed) begin
+        note($sformatf("SENSOR reads %h, a reading held after the resets", value));
+        return;
+      end
+      if (stale[31] && value === stale)
+        fail($sformatf("%s: SENSOR read %h, the word held before the resets, as a new reading", what, value));
+      else if (allowed[31])
+        fail($sformatf("%s: SENSOR read %h, expected 0 or %h", what, value, allowed));
+      else
+        fail($sformatf("%s: SENSOR read %h, expected 0", what, value));
+    endtask
+
+    // Power up with the sensor domain held in reset for 2 us
+    task sensor_power_up();
+      set_lanes(LANE_OFF);
+      set_ready(READY_HIGH, 100, READY_HIGH, 100);
+      note("power-up with the sensor in reset");
+      fork
+        repeat (200) @(posedge sensor_clk);
+        begin
+          // Release rst_n after 20 cycles. A sensor interface whose reset synchronizer powers up clear can
+          // hold a reading at its first two edges, the second at 16 ns, and that reading must reach the core
+          // while it is still in reset.
+          wait_cycles(20);
+          core_reset_level = 1'b1;
+          repeat (4) @(posedge reg_clk);
+          register_reset_level = 1'b1;
+          wait_cycles(CLEAR_GAP);
+          expect_sensor_empty(32'd0, 32'd0, "power-up");
+        end
+      join
+    endtask
+
+    // Reset the sensor domain and then the core while readings arrive.
+    // Held words follow the release of the sensor reset at edges 18, 34 and so on, and the sensor reset
+    // falls offset edges after the last of them. The reading on the sensor changes three edges after that
+    // word, so a word still held in the first two edges of the reset differs from the stale one. With
+    // strict set no reading may arrive at all.
+    task sensor_reset_attempt(input int readings, input int offset, input real delay, input int core_cycles,
+                              input bit strict);
+      logic [9:0] value;
+      logic [9:0] held;
+
+      // Release the sensor and let the readings through
+      @(posedge sensor_clk);
+      sensor_reset_level = 1'b1;
+      repeat (5) @(posedge sensor_clk);
+      for (int i = 0; i < readings; i++) begin
+        value = 10'(random32());
+        if (value == thermal_stimulus::reading)
+          value = ~value;
+        thermal_stimulus::reading = value;
+        thermal_stimulus::alarm = value[0];
+        repeat (16) @(posedge sensor_clk);
+      end
+      held = value;
+
+      // Change the reading on the sensor
+      value = 10'(random32());
+      if (value == held)
+        value = ~value;
+      thermal_stimulus::reading = value;
+      thermal_stimulus::alarm = value[0];
+      repeat (offset - 3) @(posedge sensor_clk);
+
+      // Reset the sensor domain, then the core
+      note($sformatf("sensor reset %0d edges after reading %0d (%h), core reset of %0d cycles %0.1f ns later",
+                     offset, readings, held, core_cycles, delay));
+      sensor_reset_level = 1'b0;
+      @(negedge sensor_clk);
+      #(delay);
+      core_reset_level = 1'b0;
+      reset_models();
+      @(negedge clk);
+      wait_cycles(core_cycles);
+      core_reset_level = 1'b1;
+
+      // Read SENSOR after the clear with the sensor still in reset
+      wait_cycles(CLEAR_GAP);
+      expect_sensor_empty(sensor_word(held), strict ? 32'd0 : sensor_word(value),
+                          $sformatf("%0d readings, core reset of %0d cycles", readings, core_cycles));
+    endtask
+
     task run_resets();
       logic [31:0] value;
       logic [31:0] last_command;
@@ -2854,6 +2949,27 @@ module sungari_fxm_tb;
       readings = '{10'h155, 10'h2AA, 10'h3FF, 10'h000, 10'h1C3};
       thermal_stimulus::reading = 10'h000;
       thermal_stimulus::alarm = 1'b0;
+      sensor_power_up();
+
+      // Reset both domains at once, halfway between held words
+      note("sensor and core reset together");
+      sensor_reset_attempt(1, 8, 0.0, 8, 1'b1);
+      sensor_reset_attempt(2, 8, 0.0, 8, 1'b1);
+
+      // Reset the core just after the sensor domain
+      note("core reset just after the sensor reset");
+      for (int i = 0; i < 4; i++)
+        sensor_reset_attempt(2 + i % 2, 6 + random_below(i < 2 ? 8 : 10), real'(random_below(9101)) / 1000.0,
+                             i < 2 ? 8 : 8 + random_below(33), 1'b0);
+
+      // Reset the sensor domain just before a held word, which still arrives after a short core reset
+      sensor_reset_attempt(3, 14, 0.0, 8, 1'b0);
+
+      // Continue at the clock phases of time 0, which recur every 1110 ns. Only at these phases does the
+      // sensor reset below fall clear of the two edges in which a word can still be held.
+      thermal_stimulus::reading = 10'h000;
+      thermal_stimulus::alarm = 1'b0;
+      #(1110.0 * $ceil($realtime / 1110.0) - $realtime);
       power_on();
       expect_sensor_fresh("SENSOR after power-on");
       for (int i = 0; i < 5; i++) begin

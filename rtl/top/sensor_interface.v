@@ -33,14 +33,19 @@ module sensor_interface (
             sensor_enable <= 1'b0;
             sensor_alarm <= 1'b0;
             sample_count <= 4'd0;
-            held_toggle <= 1'b0;
         end else begin
             sensor_enable <= 1'b1;
             sensor_alarm <= sensor_alarm_in;
             sample_count <= sample_count + 4'd1;
-            if (sample_count == 4'd15) begin
-                held_toggle <= ~held_toggle;
-            end
+        end
+    end
+
+    // Flip the toggle with each held word
+    // The toggle has no reset, since the core takes every edge of it as a new reading; it holds its
+    // value through a sensor reset and from power-up until the first held word.
+    always @(posedge sensor_clk) begin
+        if (!sensor_reset && sample_count == 4'd15) begin
+            held_toggle <= ~held_toggle;
         end
     end
 
