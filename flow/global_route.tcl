@@ -79,8 +79,13 @@ repair_design
 # 140 ps on the partition's scan links.
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_utilization [expr {100 * $max_utilization}]
 detailed_placement
-global_route -end_incremental -guide_file $out/6_grt.guide \
-    -congestion_report_file $out/reports/6_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+
+# Route globally again from the start
+# The incremental route has no congestion iterations: at the top (T16) it stopped on overflow
+# (GRT-0116) where the first route had none.
+global_route -guide_file $out/6_grt.guide -congestion_iterations 50 \
+    -congestion_report_file $out/reports/6_grt_congestion_repair.rpt -verbose
 
 # Repair hold on the routed estimate where the level asks for it (grt_hold_repair), then route
 # globally again from the start
