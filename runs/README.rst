@@ -607,3 +607,40 @@ so those columns read "not run" until then.
      - 0 router markers (26 min, twelve threads)
      - not written
      - not written
+   * - P15
+     - ``fxm_partition`` from an empty build folder by make (69393f0:
+       constraints read again after the first global route)
+     - 12439c8
+     - detailed route, stopped in its third pass
+     - -62.4 at global route after repair
+     - -6,296 at global route after repair
+     - -29.4 at FF at global route before repair
+     - 0
+     - 47,836 and 11,762 after the first two passes (1 h 37 min)
+     - not written
+     - 74,325 at synthesis
+   * - T16
+     - ``sungari_fxm`` from an empty build folder by make (8ee03fb: sensor
+       toggle without reset), on P15's tree-stage views
+     - 8ee03fb
+     - global route, stopped by overflow of the incremental route after the
+       repair (GRT-0116)
+     - -17.0 after the tree; -24.8 in the repair at global route
+     - -2,178 after the tree
+     - met after the tree (5,925 hold buffers)
+     - 0 after the first route; the incremental route overflowed
+     - not run
+     - not written
+     - not written
+   * - T16-G
+     - T16 again from its tree, global route stage of commit 4d0f27d (second full route
+       after the repair)
+     - 8ee03fb
+     - detailed route, running at this record
+     - -87.2 at global route after the second route
+     - -26,669 at global route after the second route
+     - -4.6 at SS at global route
+     - 0
+     - not read
+     - not written
+     - not written
