@@ -53,8 +53,8 @@ from a pin chosen without wires, had passed it.
 Commit 4d0f27d ends the incremental route with congestion allowed and then
 routes every net again from the start with congestion iterations. A
 diagnostic run of the earlier stage with ``-allow_congestion`` showed that
-the incremental route writes no congestion report and no database marker
-when it ends congested, so the stage cannot tell when the second route is
+the incremental route writes no congestion report when it ends congested,
+and the database written after it holds no marker of the overflow, so the stage cannot tell when the second route is
 needed, and both levels now take it. The place of the overflow was
 therefore not seen.
 
@@ -79,12 +79,13 @@ The worst path is ``stream1_ready`` into stream 1's output entry
 (``u_merge1.u_output.held.main_inverse[94]_reg``). Its input budget counts
 from a register clock pin at 808.0 ps, and the capturing register is
 clocked at 721.0 ps, so 87 ps of the path is the early clock of that entry,
-the registers in the 10 um memory gaps named in the T15 record. The second
-route undid most of what the repair had gained on the incremental estimate,
-and left the wire buffers of the scan inputs' long nets with slews up to
-1.467 ns, which ``repair_design`` had met on the first route. Neither was
-repaired again, because the stage repairs only before the second route.
-The stage should repair on the second route's estimate, read the
+the registers in the 10 um memory gaps named in the T15 record. The repair's own
+figures are read on its incremental estimate, and the stage's report after a
+route reads worse: at the partition, whose repair read -6.9 ps, the report
+gave -62.4 ps after the incremental route (P15) and -76.9 ps after the
+second route (P16). At the top the second route also left the wire buffers
+of the scan inputs' long nets with slews up to 1.467 ns, and nothing is
+repaired after it. The stage should repair on the second route's estimate, read the
 constraints after it, and take the output entry's clock from the memory
 gaps. The detailed route was started on this result and was running at
 this record.
@@ -92,8 +93,11 @@ this record.
 P16: the partition on commit 4d0f27d
 ====================================
 
-``make route-fxm_partition`` at commit 4d0f27d, from P15's tree, with the
-second global route after the repair, running at this record.
+``make route-fxm_partition`` at commit 4d0f27d, from P15's tree. The first
+route and the repair repeated P15, the incremental route ended without
+overflow, and the second route took the report from P15's -62.4 ps to
+-76.9 ps at SS, TNS -8.55 ns (964,047 um of wire against 945,877). Its
+detailed route was running at this record.
 
 What was not run
 ================

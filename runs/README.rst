@@ -644,3 +644,15 @@ so those columns read "not run" until then.
      - not read
      - not written
      - not written
+   * - P16
+     - ``fxm_partition`` from P15's tree by make, global route stage of
+       commit 4d0f27d (second full route after the repair)
+     - 12439c8
+     - detailed route, running at this record
+     - -76.9 at global route after the second route
+     - -8,547 at global route after the second route
+     - not read
+     - 0
+     - not read
+     - not written
+     - 74,325 at synthesis
