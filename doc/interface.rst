@@ -766,7 +766,9 @@ delay the reset at the partition but do not shorten it.
 
 Each reset acts through a two-flop synchronizer, so the outputs of its domain
 can still change at the first two edges of its clock after the reset falls, and
-reach their reset values by the fourth.
+reach their reset values by the fourth. After power-up, keep ``rst_n`` low
+until ``sensor_clk`` has run for 4 cycles. Until then the sensor interface can
+pass an undefined word to the core.
 
 .. list-table::
    :header-rows: 1
@@ -782,11 +784,11 @@ reach their reset values by the fourth.
        After the reset the table is cleared (256 cycles).
      - Waits with ``reg_ack`` low. It is performed after the reset and the
        clear, about 260 ``clk`` cycles after ``rst_n`` rises, and acknowledged
-       once. A request counts as in flight until ``reg_ack`` rises. The engine
-       can still finish a request in the first 3 ``clk`` cycles of the reset.
-       Its ``reg_ack`` then rises up to 4 ``reg_clk`` cycles after ``rst_n``
-       falls, and the reset clears its result. Every other request in flight
-       is performed again after the clear and acknowledged once.
+       once. A request counts as in flight until ``reg_ack`` rises. A request
+       whose ``reg_ack`` rises in the first 4 ``reg_clk`` cycles after
+       ``rst_n`` falls was performed before the reset reached the engine, and
+       is not performed again. Every other request in flight is performed again
+       after the clear and acknowledged once.
      - Performed after the clear and acknowledged, on the reset state.
        ``SENSOR`` shows a reading with bit 31 set if ``sensor_clk`` runs and
        its domain is out of reset, because a reading arrives within 163 ns.

@@ -559,11 +559,10 @@ registered ``rst_n`` of each partition. Stream and metadata valids are low
 throughout. When the reset ends the engine clears the table and only then
 accepts register requests, so a request made during or just after the core
 reset is performed on the cleared state. A request counts as in flight until
-``reg_ack`` rises. The engine can still finish a request in the first 3
-``clk`` cycles of the reset. Its ``reg_ack`` then rises up to 4 ``reg_clk``
-cycles after ``rst_n`` falls, and the reset clears its result. Every other
-request in flight is taken again from the front end's request level after the
-clear, then performed and acknowledged once.
+``reg_ack`` rises. A request whose ``reg_ack`` rises in the first 4 ``reg_clk``
+cycles after ``rst_n`` falls was performed before the reset reached the engine,
+and is not performed again. Every other request in flight is performed again
+after the clear and acknowledged once.
 
 ``reg_rst_n`` resets only the front end. ``reg_ack`` is low. A request in
 flight is finished by the engine from its copy and its acknowledge is not
