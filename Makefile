@@ -29,8 +29,11 @@ handoff-%: build/%/7_final.gds build/%/7_final.v build/%/7_final.spef build/%/7_
 clean-%:
 	rm -rf build/$*
 
-# Run-time Liberty copies
-$(LIBERTY): scripts/unpack_liberty.sh
+# Run-time Liberty copies, unpacked again when the script's content changes
+build/platform/lib.stamp: FORCE
+	@$(STAMP) $@ scripts/unpack_liberty.sh
+
+$(LIBERTY): build/platform/lib.stamp
 	scripts/unpack_liberty.sh $(dir $@)
 	touch $@
 
@@ -153,12 +156,18 @@ build/%/6_grt.odb: build/%/6_grt.stamp
 	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/6_grt.log flow/global_route.tcl
 
 # Congestion picture of M2 and M3
-build/%/reports/6_grt_congestion.png: build/%/6_grt.odb scripts/congestion_image.py
+build/%/reports/6_grt_congestion.stamp: build/%/6_grt.odb FORCE
+	@$(STAMP) $@ scripts/congestion_image.py build/$*/6_grt.guide
+
+build/%/reports/6_grt_congestion.png: build/%/reports/6_grt_congestion.stamp
 	python3 scripts/congestion_image.py build/$*/6_grt.guide $@ M2,M3
 
 # Routed layout picture
 ROUTE_IMAGE_LEFS = $(filter %.lef,$(CELL_VIEWS)) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-build/fxm_partition/reports/6_route.png: build/fxm_partition/6_route.odb scripts/route_image.py
+build/fxm_partition/reports/6_route_image.stamp: build/fxm_partition/6_route.odb FORCE
+	@$(STAMP) $@ scripts/route_image.py build/fxm_partition/6_route.def
+
+build/fxm_partition/reports/6_route.png: build/fxm_partition/reports/6_route_image.stamp
 	klayout -zz -r scripts/route_image.py -rd layout=build/fxm_partition/6_route.def \
 		-rd lefs="$(ROUTE_IMAGE_LEFS)" -rd macros=fakeregfile_128x64 -rd png=$@ -rd size=800
 
@@ -166,7 +175,10 @@ build/fxm_partition/reports/6_route.png: build/fxm_partition/6_route.odb scripts
 build/%/6_route.odb: build/%/6_route.stamp
 	DESIGN=$* BLOCK_VIEWS=views_impl $(OPENROAD) -log build/$*/logs/6_route.log flow/detail_route.tcl
 
-build/%/6_route.spef: build/%/6_route.odb flow/extract.tcl flow/names.tcl
+build/%/6_extract.stamp: build/%/6_route.odb FORCE
+	@$(STAMP) $@ flow/extract.tcl flow/names.tcl build/$*/6_route.odb
+
+build/%/6_route.spef: build/%/6_extract.stamp
 	DESIGN=$* STAGE=6_route $(OPENROAD) -log build/$*/logs/6_extract.log flow/extract.tcl
 
 # Timing ECO on the extracted route
