@@ -636,7 +636,8 @@ so those columns read "not run" until then.
      - T16 again from its tree, global route stage of commit 4d0f27d (second full route
        after the repair)
      - 8ee03fb
-     - detailed route, running at this record
+     - detailed route, stopped with every run on the build machine in its
+       second pass (12,208 markers after the first); T17 routed it again
      - -87.2 at global route after the second route
      - -26,669 at global route after the second route
      - -4.6 at SS at global route
@@ -648,11 +649,36 @@ so those columns read "not run" until then.
      - ``fxm_partition`` from P15's tree by make, global route stage of
        commit 4d0f27d (second full route after the repair)
      - 12439c8
-     - detailed route, running at this record
+     - detailed route, stopped with every run on the build machine in its
+       pin access, before the first pass; P17 routed it again
      - -76.9 at global route after the second route
      - -8,547 at global route after the second route
      - not read
      - 0
      - not read
+     - not written
+     - 74,325 at synthesis
+   * - T17
+     - T16-G's detailed route again by make, from its global route database
+       (runs/P17_T17.rst)
+     - 8ee03fb
+     - detailed route and extraction
+     - -75.9 at SS on the extraction, tree-stage partition views
+     - -24,652 on the extraction
+     - -56.1 at FF on the extraction
+     - 0
+     - 0 router markers after seven passes (2 h 03 min, eight threads)
+     - not written
+     - not written
+   * - P17
+     - P16's detailed route again by make, from its global route database
+       (runs/P17_T17.rst)
+     - 12439c8
+     - detailed route, in its fourth pass at this record
+     - -76.9 at global route after the second route (P16)
+     - -8,547 at global route after the second route (P16)
+     - not read
+     - 0
+     - 47,598, 11,650 and 10,266 markers after the first three passes
      - not written
      - 74,325 at synthesis
