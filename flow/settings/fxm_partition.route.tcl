@@ -33,6 +33,7 @@ set layer_adjustment 0.25
 set layer_adjustments {M2 0.45 M3 0.35}
 
 # Detailed route
-# Ten threads: the partition's route is the longest stage of the whole build, and the top's stages
-# that run beside it take four.
-set route_threads 10
+# Fourteen threads: the partition's route is the longest stage of the whole build and runs alone.
+# On ten threads its first two passes took 1 h 37 min beside the top's placement stages (run P15)
+# and 2 h 30 min to 3 h 03 min beside the top's route or ECO stage (runs P17 and P18).
+set route_threads 14
