@@ -687,7 +687,8 @@ so those columns read "not run" until then.
      - P17's detailed route again by make, from P16's global route database
        (runs/P18_T17E.rst)
      - 12439c8
-     - detailed route, in its fifth pass at this record
+     - detailed route, in its fifth pass at its record; lost unfinished
+       with the build machine
      - -76.9 at global route after the second route (P16)
      - -8,547 at global route after the second route (P16)
      - not read
@@ -699,7 +700,8 @@ so those columns read "not run" until then.
      - ``sungari_fxm``, T17's route through the ECO stage of commit 0d4f508
        on the partition's tree-stage views (trial, runs/P18_T17E.rst)
      - 8ee03fb
-     - ECO route, stopped in its second start's second pass
+     - ECO route, stopped in its second start's second pass; lost with the
+       build machine
      - -41.2 in the repair's own report
      - -13,091 in the repair's own report
      - -13.7 at FF in the repair's own report
@@ -707,3 +709,30 @@ so those columns read "not run" until then.
      - 19,227 markers after the second start's first pass
      - not written
      - not written
+   * - P19
+     - ``fxm_partition`` from an empty build folder by make on a new build
+       machine (bb0f336: route alone on fourteen threads, a snapshot after
+       each pass), ECO stage on ten route threads (runs/P19_T18.rst)
+     - 12439c8
+     - ECO stage, outputs, GDS and views; sign-off started at its record
+     - -76.9 at global route after the second route; -1.1 in the ECO's
+       repair
+     - -8,547 at global route after the second route
+     - -18.4 at FF in the ECO's repair (534 hold buffers, RSZ-0064)
+     - 0
+     - detailed route 0 markers after eight passes (1 h 59 min); ECO route 0 markers after seven passes
+       (1 h 46 min)
+     - not written
+     - 74,333 at synthesis
+   * - T18
+     - ``sungari_fxm`` from an empty build folder by make (bb0f336), on
+       P19's tree-stage views (runs/P19_T18.rst)
+     - 8ee03fb
+     - detailed route and extraction
+     - -17.0 after the tree; -144.1 at global route after the second route
+     - -2,178 after the tree; -6,080 at global route after the second route
+     - -54.3 at FF at global route
+     - 0
+     - 0 router markers after seven passes (57 min, eight threads)
+     - not written
+     - 17,969 at synthesis
