@@ -130,6 +130,19 @@ its detailed route had started. A queued command of this build then
 started the partition's ``signoff run`` and the top's ECO stage
 (``make ECO_THREADS=8 handoff-sungari_fxm``) beside each other, with the
 top's sign-off after them. At this record neither had ended, so the top
-has no ECO stage, outputs, views or sign-off with the sensor change, and
-the partition's layout P19 has no sign-off. The top's route was not timed
+has no ECO stage, outputs, views or sign-off with the sensor change. The
+partition's run had passed size, structure, placement, design, crossings,
+grid, equiv, coverage, lvs, parasitics, corners, bench, rtl, power and
+macros, and was OPEN on slack and electrical:
+
+.. code-block:: text
+
+   OPEN  slack       setup -49.9 ps at SS, beat_ready into the skid
+                     buffer, 334 of 32,639 endpoints; hold -18.4 ps at FF
+                     (func, 255), -39.4 ps at SS (shift, 44)
+   OPEN  electrical  slew 0.719 ns at SS on
+                     bank[2].u_bank_queue.lane_word[187]_reg/D, 188 pins
+
+Its other checks, drc, IR drop, routing, gate-level simulation and mutants
+among them, had not ended, so P19 has no verdict. The top's route was not timed
 on its extraction in this build.
