@@ -1102,7 +1102,10 @@ reference model. Its runs are selected with ``+test=NAME``.
      - Calendar switches in mid traffic with slot 0 on each lane, kept, moved
        and removed clients
    * - ``backpressure``
-     - Stream and metadata ready held low until regions fill
+     - Stream and metadata ready held low until regions fill, then clients 0
+       to 3 of every partition queue 16 one-row packets each behind stalled
+       streams, and each reader must pass from client to client in round
+       robin once the streams open
    * - ``errors``
      - Bad sync header, bad block type, start inside a packet, missing
        terminate, each followed by good packets

@@ -165,6 +165,7 @@ module sungari_fxm_tb;
   localparam int LOOKUP_SLACK = 12;
   localparam int REPORT_LIMIT = 40;
   localparam int CLEAR_GAP = 256 + 3;
+  localparam int READER_HELD = 8;
 
   localparam int LANE_OFF = 0;
   localparam int LANE_FULL = 1;
@@ -478,6 +479,12 @@ module sungari_fxm_tb;
     int          last_group [STREAMS] = '{-1, -1};
     int          alternation_skip [STREAMS] = '{0, 0};
     longint      alternations_checked = 0;
+
+    // Reader order
+    bit          reader_check = 1'b0;
+    int          reader_beats [PARTITIONS];
+    int          reader_last [PARTITIONS];
+    longint      reader_orders_checked = 0;
 
     // Figures
     bit          throughput_measure = 1'b0;
@@ -1188,6 +1195,37 @@ module sungari_fxm_tb;
       last_group[s] = group;
     endfunction
 
+    // Check that a partition's reader passes to the next client with beats waiting.
+    // Every row is ready before the streams open and beats of one partition keep their order, so the
+    // beats still owed when one arrives are the ready rows at its pick. Up to eight beats are picked
+    // during the stall (address and data stages, the reader's skid buffer, the boundary register, the
+    // merge register and the output skid buffer), so the check starts at the ninth.
+    function void check_reader_order(input int p, input int c);
+      int expected;
+      reader_beats[p]++;
+      if (reader_beats[p] > READER_HELD && reader_last[p] >= 0) begin
+        expected = -1;
+        for (int step = 1; step <= CLIENT_SPACE && expected < 0; step++)
+          if (expected_beats[p][(reader_last[p] + step) % CLIENT_SPACE].size() > 0)
+            expected = (reader_last[p] + step) % CLIENT_SPACE;
+        if (c != expected)
+          fail($sformatf("group %0d served client %0d after client %0d, expected client %0d (beats waiting:%s)", p, c,
+                         reader_last[p], expected, beats_by_client(p)));
+        else
+          reader_orders_checked++;
+      end
+      reader_last[p] = c;
+    endfunction
+
+    function string beats_by_client(input int p);
+      string text;
+      text = "";
+      for (int c = 0; c < CLIENT_SPACE; c++)
+        if (expected_beats[p][c].size() > 0)
+          text = {text, $sformatf(" client %0d %0d", c, expected_beats[p][c].size())};
+      return text;
+    endfunction
+
     function void check_case_meta(input meta_t meta);
       meta_t expected;
       lookups_checked++;
@@ -1263,6 +1301,8 @@ module sungari_fxm_tb;
           end else begin
             if (alternation_check)
               check_alternation(s, int'(group));
+            if (reader_check)
+              check_reader_order(int'(group), int'(client));
             check_beat(s, group, client, seen);
             if (start_watch && seen.first)
               start_cycles[s].push_back(cycle);
@@ -2357,6 +2397,50 @@ module sungari_fxm_tb;
       drain(6000);
       if (drops_seen[0] + drops_seen[1] + drops_seen[2] + drops_seen[3] == 0)
         fail("no region filled, so the drop path was not exercised");
+
+      check_leftovers();
+
+      // Queue one-row packets of four clients per partition behind stalled streams
+      // The new regions take the 96 rows after those of clients 4 to 7, so none overlap.
+      note("streams stalled while clients 0 to 3 of every partition queue 16 one-row packets each");
+      for (int p = 0; p < PARTITIONS; p++) begin
+        drops_allowed[p] = 1'b0;
+        for (int c = 0; c < 4; c++)
+          region_program(p, c, 24);
+      end
+      set_ready(READY_LOW, 0, READY_HIGH, 100);
+      for (int p = 0; p < PARTITIONS; p++)
+        for (int c = 0; c < 4; c++)
+          for (int i = 0; i < 16; i++)
+            push_plain_frame(p, c, 64);
+      begin
+        longint start;
+        start = cycle;
+        while (!sources_idle() && cycle - start < 3000)
+          @(posedge clk);
+        if (!sources_idle())
+          fail("the one-row packets were not sent within 3000 cycles");
+      end
+      wait_cycles(60);
+
+      // Open the streams and follow each reader from client to client
+      note("streams open, each reader must serve clients 0 to 3 in turn");
+      for (int p = 0; p < PARTITIONS; p++) begin
+        reader_beats[p] = 0;
+        reader_last[p] = -1;
+      end
+      reader_check = 1'b1;
+      set_ready(READY_HIGH, 100, READY_HIGH, 100);
+      begin
+        longint start;
+        start = cycle;
+        while (expected_total > 0 && cycle - start < 2000)
+          @(posedge clk);
+      end
+      reader_check = 1'b0;
+      note($sformatf("%0d reader picks followed the round robin", reader_orders_checked));
+      if (reader_orders_checked < 200)
+        fail("too few reader picks to check the round robin");
       finish_checks();
     endtask
 
