@@ -270,3 +270,73 @@ The top's run at commit 2208bf4 still catches every drawn mutant:
 
 Its bench took 27.7 s (``rtl_simulation_s``). The gate-level simulation was
 not run at either level.
+
+The reader's round robin
+========================
+
+A fault outside the draw passed every run at commit de1db3d: in
+``beat_reader.v`` line 145, the condition of the round-robin pointer's update
+inverted (``if (!(|request))``). The pointer then loads only when no client
+requests, which leaves it empty, so the reader always serves the lowest
+client with a ready row. Every client's beats still arrive complete and in
+order, and the runs checked the order of each client's beats but not the
+order between clients, so none showed it. By the same reasoning the fault shows at any client count.
+The bench builds the design's 16.
+
+``backpressure`` now ends with a phase aimed at it. Clients 0 to 3 of every
+partition get regions of 24 rows and queue 16 one-row packets each while both
+streams are stalled. Once the streams open, each beat of a partition from the
+ninth on must belong to the first client after the previous beat's client
+that still has beats owed. The beats of one partition keep their order
+through the merge, so the beats owed when one arrives are the ready rows at
+its pick. At most eight beats are picked during the stall: the reader's
+address and data stages, its skid buffer, the boundary register, the merge
+register and the output skid buffer.
+
+With the fault applied to a copy of the tree at commit 1f6b2c9, the run fails
+at the first checked pick of three partitions:
+
+.. code-block:: text
+
+   ERROR [cycle 9468] group 2 served client 0 after client 0, expected client 1 (beats waiting: client 0 13 client 1 14 client 2 14 client 3 15)
+   ERROR [cycle 9468] group 3 served client 0 after client 0, expected client 1 (beats waiting: client 0 13 client 1 14 client 2 14 client 3 15)
+   ERROR [cycle 9469] group 0 served client 0 after client 0, expected client 1 (beats waiting: client 0 12 client 1 14 client 2 15 client 3 15)
+   BENCH FAIL (157 errors)
+
+The unchanged RTL passes with 224 picks checked. The check also passes when
+it starts at the eighth beat instead of the ninth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With the check
+   * - Cycles of ``backpressure``
+     - 8,303
+     - 10,009
+   * - Reader picks checked for order
+     - 0
+     - 224
+   * - ``make -f tb/bench.mk bench``, all twelve runs
+     - 28.5 s
+     - 30.0 s
+
+Both bench times were measured on the present build machine with nothing else
+running. CI's run from a clean clone of commit 1f6b2c9 passed the bench,
+coverage and mutants at both levels with the new phase, and the mutant
+figures are unchanged:
+
+.. code-block:: text
+
+   fxm_partition  PASS  bench     15 of 15 items passed, 61 s   (rtl_simulation_s 25.0)
+                  PASS  coverage   3 of 3 items passed, 62 s
+                  PASS  mutants    2 of 2 items passed, 244 s   (all 100 %, control 95 %)
+   sungari_fxm    PASS  bench     17 of 17 items passed, 69 s   (rtl_simulation_s 31.6)
+                  PASS  coverage   3 of 3 items passed, 86 s
+                  PASS  mutants    2 of 2 items passed, 401 s   (all 100 %, control 100 %)
+
+The partition's only survivor is still bit 29 of ``ERROR_COUNT``. The
+sign-off mutant runs draw their mutants by seed, and their default draw does
+not hold this fault, so no ``signoff`` mutant run has judged it. The
+gate-level simulation was not run with the new phase.
