@@ -109,12 +109,49 @@ threads, beside the partition's ECO route on ten:
 The picture was drawn from ``6_route.def`` by scripts/route_image.py, with
 the partition's tree-stage LEF.
 
+P20: the partition's sign-off
+=============================
+
+``signoff run signoff/fxm_partition.toml -j 8 --record`` took 26 minutes,
+beside the top's ECO stage, and ended ``SIGNOFF OPEN``: 25 checks passed,
+drc, IR drop, routing, lvs, gate-level simulation and mutants among them,
+and slack and electrical are open with P19's figures, on the same layout:
+
+.. code-block:: text
+
+   OPEN  slack       setup -49.9 ps at SS, beat_ready into the skid
+                     buffer, 334 of 32,639 endpoints; hold -18.4 ps at FF
+                     (func, 255), -39.4 ps at SS (shift, 44)
+   OPEN  electrical  slew 0.719 ns at SS on
+                     bank[2].u_bank_queue.lane_word[187]_reg/D, 188 pins
+   PASS  ir          0.733% on VDD, 0.759% on VSS (at most 0.8%)
+   PASS  mutants     30 of 30; control 19 of 20, the survivor
+                     error_count[29] stuck at 0
+
+Each open figure is worse than P14's sign-off (setup -45.5 ps, hold -13.8
+and -34.6 ps, slew 0.624 ns on 183 pins); IR drop and mutants are as P14.
+
+T19: the top's ECO repair
+=========================
+
+``make ECO_THREADS=8 handoff-sungari_fxm`` on P20's final views, beside the
+partition's sign-off. The repair's own report, on placement estimates under
+the extracted wires:
+
+.. code-block:: text
+
+   slew and load   128 slew and 16 load misses, 44 buffers in 96 nets, 46
+                   resized cells
+   setup           -39.4 -> -32.9 ps at SS (566 endpoints, 539 left),
+                   worst u_merge0.u_output.held.main_inverse[103]_reg/D
+   hold            -66.9 -> -7.6 ps at FF with 426 hold buffers
+                   (RSZ-0064), worst into a table memory's address
+   route           4,934 new or resized cells padded, 9,811 changed nets
+                   to route again, 84 flavour swaps keeping their wires
+
 What was not run
 ================
 
-At this record the queued commands of this build had started the
-partition's ``signoff run`` and the top's ECO stage (``make ECO_THREADS=8
-handoff-sungari_fxm``) beside each other, with the top's sign-off after
-them. Neither had ended, so P20 has no sign-off, and the top has no ECO
-stage, outputs, views or sign-off with the sensor change. The top's route
-was not timed on its extraction in this build.
+At this record the top's ECO route was running on eight threads, and the
+top's outputs, views and sign-off were queued after it. So the top has no
+ECO stage, outputs, views or sign-off with the sensor change.

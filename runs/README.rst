@@ -740,24 +740,26 @@ so those columns read "not run" until then.
      - ``fxm_partition`` from an empty build folder by make (c73fd94, the
        flow of bb0f336), ECO stage on ten route threads (runs/P20_T19.rst)
      - 12439c8
-     - ECO stage, outputs, GDS and views; sign-off started at its record
-     - -76.9 at global route after the second route; -1.1 in the ECO's
-       repair (as P19)
-     - -8,547 at global route after the second route
-     - -18.4 at FF in the ECO's repair (534 hold buffers, RSZ-0064)
+     - sign-off, OPEN on slack and electrical (P19's figures)
+     - -76.9 at global route after the second route; -49.9 in sign-off
+     - -8,547 at global route after the second route; -8,522 in sign-off
+     - -18.4 at FF (func) and -39.4 at SS (shift) in sign-off
      - 0
      - detailed route 0 markers after eight passes (2 h 18 min); ECO route
-       0 markers after seven passes (1 h 50 min), each pass as P19
-     - not written
+       0 markers after seven passes (1 h 50 min), each pass as P19; drc
+       passes in sign-off
+     - 12,805 cells in sign-off
      - 74,333 at synthesis
    * - T19
      - ``sungari_fxm`` from an empty build folder by make (c73fd94), on
        P20's tree-stage views (runs/P20_T19.rst)
      - 8ee03fb
-     - detailed route and extraction
-     - -16.9 after the tree; -49.5 at global route after the second route
+     - ECO route, running at its record
+     - -16.9 after the tree; -49.5 at global route after the second route;
+       -32.9 in the ECO's repair
      - -2,125 after the tree; -4,575 at global route after the second route
-     - -72.6 at FF at global route
+     - -72.6 at FF at global route; -7.6 at FF in the ECO's repair (426
+       hold buffers, RSZ-0064)
      - 0
      - 0 router markers after seven passes (1 h 02 min, eight threads)
      - not written
